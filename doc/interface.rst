@@ -1,0 +1,238 @@
+Finfoot-TDU interface
+=====================
+
+This document gives what is seen at the ports and registers of
+Finfoot-TDU, fully enough to verify the design from. The function behind it
+is in the Finfoot-TDU specification.
+
+Top-level ports
+---------------
+
+=================== ===== ======== ========= ====================================
+port                dir   width    clock     function
+=================== ===== ======== ========= ====================================
+``core_clk``        in    1                  core clock, 850 MHz
+``core_rst_n``      in    1        async     core reset, active low
+``hclk``            in    1                  AHB-Lite clock, 200 MHz
+``hresetn``         in    1        async     AHB-Lite reset, active low
+``trc_valid``       in    1        core_clk  trace beat valid
+``trc_ready``       out   1        core_clk  trace beat accepted when both high
+``trc_data``        in    256      core_clk  four 64-bit stream slots
+``cap_tvalid``      out   1        core_clk  capture beat valid
+``cap_tready``      in    1        core_clk  capture beat taken when both high
+``cap_tdata``       out   256      core_clk  up to four records
+``cap_tkeep``       out   32       core_clk  eight bits for each record slot
+``cap_tlast``       out   1        core_clk  high on every beat
+``hsel``            in    1        hclk      AHB-Lite select
+``haddr``           in    16       hclk      byte address
+``htrans``          in    2        hclk      transfer type
+``hwrite``          in    1        hclk      write
+``hsize``           in    3        hclk      size, only word (2) is accepted
+``hburst``          in    3        hclk      ignored
+``hprot``           in    4        hclk      ignored
+``hwdata``          in    32       hclk      write data
+``hready``          in    1        hclk      bus ready
+``hreadyout``       out   1        hclk      transfer done
+``hrdata``          out   32       hclk      read data
+``hresp``           out   1        hclk      1 for ERROR
+``irq``             out   1        hclk      interrupt, high while pending
+``scan_en``         in    1        static    scan shift enable
+``test_mode``       in    1        static    test mode
+``scan_in``         in    9        both      chain inputs, chain 8 on hclk
+``scan_out``        out   9        both      chain outputs
+=================== ===== ======== ========= ====================================
+
+Trace input
+~~~~~~~~~~~
+
+A beat is accepted at a rising ``core_clk`` edge at which ``trc_valid`` and
+``trc_ready`` are both high. ``trc_ready`` is a register output and may be
+low with ``trc_valid`` low or high. ``trc_valid`` may fall without a beat
+being accepted. ``trc_ready`` is low from the edge at which the core domain
+enters reset until it leaves reset, and then rises as soon as every enabled
+lane has credit, which is the first edge after reset is released.
+
+Capture output
+~~~~~~~~~~~~~~
+
+This is an AXI4-Stream master. ``cap_tvalid`` stays high, with the data
+unchanged, until a rising edge at which ``cap_tready`` is high. Record slot
+``i`` is ``cap_tdata[64*i+63:64*i]`` and is valid when ``cap_tkeep[8*i+7:8*i]``
+is all ones. Valid slots are packed from slot 0 upward, so ``cap_tkeep`` is
+one of 0x000000FF, 0x0000FFFF, 0x00FFFFFF and 0xFFFFFFFF. ``cap_tvalid`` is
+low while the core domain is in reset, and a beat that was offered is
+dropped by the reset.
+
+AHB-Lite
+~~~~~~~~
+
+A transfer starts in an address phase with ``hsel``, ``hready`` and
+``htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY
+response. Every accepted access takes several ``hclk`` cycles with
+``hreadyout`` low while it crosses to the core domain and back. An ERROR is a
+two-cycle response: ``hresp`` high with ``hreadyout`` low, then ``hresp``
+high with ``hreadyout`` high. ``hrdata`` is valid in the last cycle of a read
+with an OKAY response.
+
+An access gets ERROR when ``hsize`` is not a word, when the address is not
+mapped, or when the core domain is in reset at any time during the access. A
+write to a read-only register is ignored with OKAY. During ``hresetn``
+``hreadyout`` is high, ``hresp`` is low and ``irq`` is low.
+
+Registers
+---------
+
+Addresses are byte addresses on ``haddr``. Every register is 32 bits wide and
+lies in the ``core_clk`` domain.
+
+=========================== ======== ============ ======================================
+address                     access   reset        contents
+=========================== ======== ============ ======================================
+0x0000 ID                   RO       0x54445501   identification
+0x0004 CTRL                 RW       0x0000E40F   bits 3:0 lane enables, bits 15:8 slot
+                                                  map (lane k reads slot bits 9+2k:8+2k)
+0x0008 IRQ_STATUS           RW1C     0            see below
+0x000C IRQ_ENABLE           RW       0            one enable per status bit
+0x0010 + 4k BEATS k         RO       0            beats sent to lane k (k = 0 to 3)
+0x0020 STALLS               RO       0            cycles with trc_valid high and
+                                                  trc_ready low
+0x0024 COUNT_CLEAR          WO       0            writing 1 to bit 0 clears BEATS and
+                                                  STALLS
+0x0030 + 4k RECORDS k       RO       0            records of lane k sent on the capture
+                                                  output
+0x0040 RELEASES             RO       0            order releases of the merge
+0x0044 FLUSHES              RO       0            flush requests of the merge
+0x004C MERGE_CLEAR          WO       0            writing 1 to bit 0 clears RECORDS,
+                                                  RELEASES and FLUSHES
+0x1000 + 0x400k + 8i        RW       unknown      vector entry i of lane k, bits 31:0
+0x1004 + 0x400k + 8i        RW       unknown      vector entry i of lane k, bits 63:32
+=========================== ======== ============ ======================================
+
+Unused bits read 0. Write-only registers read 0. Every other address in
+0x0000 to 0x1FFF that the table does not name, and every address from 0x2000
+up, gives ERROR.
+
+Interrupt status bits are set by events in the core domain and stay set until
+written with 1.
+
+====== =============================================================
+bit    event
+====== =============================================================
+3:0    an error record of lane k left on the capture output
+7:4    a record of lane k with the speculative-history flag left
+8      the merge released a record out of order
+9      the merge requested a flush
+====== =============================================================
+
+``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE,
+after a two-stage synchronizer into ``hclk``.
+
+Vector-table entries are written by a write of the low word, which is held,
+and then of the high word, which writes both words in one cycle. A read of
+either word returns the SRAM's contents. The contents after power-up are
+unknown, and a core reset does not clear them.
+
+Where requests meet
+-------------------
+
+=============================================== ===========================================
+requests                                        outcome
+=============================================== ===========================================
+exception lookup and a write of the same entry  the lookup returns the whole old or the
+                                                whole new entry; which one is free
+cancel and a pop of the same context in one     the cancel acts first: the pointer is
+slot                                            restored, then the pop reads the SRAM
+CTRL write and a beat in flight                 each beat is steered entirely by the old or
+                                                entirely by the new CTRL; beats already
+                                                accepted keep their lane
+counter read and an increment in one cycle      the read returns the value before that
+                                                cycle's increment
+COUNT_CLEAR and an increment in one cycle       the counter reads 0 after the clear
+IRQ_STATUS write of 1 and a new event of the    the bit stays set
+same bit in one cycle
+access while the core domain is in reset        ERROR, and no register changes
+access in the first hclk cycle after hresetn    served normally
+is released
+access in the first cycle after core reset is   served normally; the register holds its
+released                                        reset value
+beat offered in the first core cycle after      accepted, as trc_ready is high at that
+core reset is released                          edge
+=============================================== ===========================================
+
+Commands in one lane's stream act in stream order, so a commit or cancel
+acts on exactly the records that precede it.
+
+Partition ports
+---------------
+
+These ports matter to chip integration only through the top, but they are
+the boundaries of the hardened blocks and are timed by their budgets. Every
+partition input and output is a register at both ends.
+
+Lane ``tdu_lane``
+~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ==================================================
+port             dir   width  function
+================ ===== ====== ==================================================
+``core_clk``     in    1      core clock
+``rst_n``        in    1      synchronized core reset, active low
+``slot_valid``   in    1      a slot for this lane
+``slot_data``    in    64     the slot's eight bytes, byte 0 first
+``slot_credit``  out   1      one pulse for each slot that leaves the input
+                              buffer
+``rec_valid``    out   2      01 one record in bits 63:0, 11 two records, 10
+                              never
+``rec_data``     out   128    record pair, bits 63:0 first
+``rec_credit``   in    1      one pulse for each record pair the merge can take
+``rec_hold``     out   1      the window holds an unsent timestamp record
+``rec_flush``    in    1      commit every speculative record implicitly
+``cfg_req``      in    1      configuration request, held until acknowledged
+``cfg_we``       in    1      write
+``cfg_addr``     in    10     byte offset within the lane's vector table
+``cfg_wdata``    in    32     write data
+``cfg_ack``      out   1      one-cycle acknowledge, read data valid with it
+``cfg_rdata``    out   32     read data
+``scan_en``      in    1      scan shift enable
+``test_mode``    in    1      test mode
+``scan_in``      in    2      chain inputs
+``scan_out``     out   2      chain outputs
+================ ===== ====== ==================================================
+
+The lane's credit count for ``rec_credit`` is zero after reset. A transfer
+with ``rec_valid`` not zero uses one credit.
+
+Merge ``tdu_merge``
+~~~~~~~~~~~~~~~~~~~
+
+================= ===== ====== ==================================================
+port              dir   width  function
+================= ===== ====== ==================================================
+``core_clk``      in    1      core clock
+``rst_n``         in    1      synchronized core reset, active low
+``recK_valid``    in    2      lane K's record pair valid, K = 0 to 3
+``recK_data``     in    128    lane K's record pair
+``recK_credit``   out   1      credit to lane K
+``recK_hold``     in    1      lane K holds an unsent timestamp record
+``recK_flush``    out   1      flush request to lane K
+``m_axis_tvalid`` out   1      capture beat valid
+``m_axis_tready`` in    1      capture beat taken
+``m_axis_tdata``  out   256    up to four records
+``m_axis_tkeep``  out   32     record slots valid
+``m_axis_tlast``  out   1      high on every beat
+``cfg_*``         \     \      as on the lane; byte offsets 0x030 to 0x04F
+``evt_error``     out   4      an error record of lane k left
+``evt_spec``      out   4      a flagged record of lane k left
+``evt_release``   out   1      a record was released out of order
+``evt_flush``     out   1      a flush was requested
+``scan_en``,      in    1, 1,  as on the lane
+``test_mode``,          2
+``scan_in``
+``scan_out``      out   2      chain outputs
+================= ===== ====== ==================================================
+
+The configuration port is a level handshake. The top raises ``cfg_req``
+with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
+it sees ``cfg_ack``. It drops ``cfg_req`` in the next cycle and keeps it low
+for at least one cycle. A partition starts one access on each rising edge of
+``cfg_req``.

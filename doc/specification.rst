@@ -1,0 +1,397 @@
+Finfoot-TDU specification
+=========================
+
+Finfoot-TDU decodes four streams of branch-broadcast instruction trace into
+64-bit branch records and writes them, ordered by timestamp interval, to a
+capture memory controller over a 256-bit AXI4-Stream. It is built in ASAP7
+with an 850 MHz core clock as one top level (``tdu_top``) holding four copies
+of a hardened lane (``tdu_lane``, instances ``u_lane0`` to ``u_lane3``) and
+one hardened merge (``tdu_merge``, instance ``u_merge``).
+
+The lanes are numbered 0 (south-west), 1 (north-west), 2 (south-east) and
+3 (north-east). The ports and registers are listed in the interface
+description (Finfoot-TDU interface, all sections), which is the document to
+verify from. This document gives the function, the structure and the sizes.
+
+Levels and sizes
+----------------
+
+======== ============ ======== ======================= ===============
+level    module       copies   planned cells           SRAM macros
+======== ============ ======== ======================= ===============
+top      ``tdu_top``  1        10,000 of its own       none
+lane     ``tdu_lane`` 4        24,000 each             4 each
+merge    ``tdu_merge`` 1       18,000                  8
+======== ============ ======== ======================= ===============
+
+The number of contexts per lane, ``NUM_CONTEXTS`` in the package
+``tdu_pkg``, sets the size of the lane. It is 16 and may lie between 8 and
+32. It is a package parameter and is never overridden per instance, so the
+four lanes are one hardened block.
+
+Trace stream
+------------
+
+A beat on ``trc_data`` holds four 64-bit slots. Slot ``s`` is
+``trc_data[64*s+63:64*s]``, and within a slot byte 0 (bits 7:0) is the first
+byte of the stream. A beat is accepted on a rising edge of ``core_clk`` with
+``trc_valid`` and ``trc_ready`` both high. Lane ``k`` receives slot
+``slot_map[k]`` of every accepted beat while it is enabled (register CTRL).
+Each lane decodes its own byte stream. Nothing ties the streams together
+but the timestamps in them.
+
+Packets
+~~~~~~~
+
+Every packet starts with a header byte. Multi-byte values are little-endian,
+so the first payload byte holds the least significant bits.
+
+=============== ================ ======= ===================================
+packet          header           bytes   payload
+=============== ================ ======= ===================================
+pad             ``0x00``         1       none
+sync            ``0x01``         8       bytes 1 to 6 are ``0x00``, byte 7 is
+                                         ``0x80``
+context         ``0x02``         2       byte 1 bits 4:0: context number
+call            ``0x08``         8       byte 1 flags, byte 2 zero, bytes 3 to
+                                         5 target bits 23:0, bytes 6 and 7
+                                         return address bits 15:0
+return          ``0x09``         8       byte 1 flags, byte 2 zero, bytes 3 to
+                                         7 target bits 39:0
+exception       ``0x0A``         8       byte 1 flags, byte 2 bits 6:0 vector
+                                         number, bytes 3 to 7 target bits 39:0
+commit          ``0x0C``         1       none
+cancel          ``0x0D``         1       none
+timestamp       ``0x10 + n``     n + 1   n from 1 to 7, bytes 1 to n time bits
+                                         8n-1:0
+branch          ``0x20 + n``     n + 1   n from 1 to 6, bytes 1 to n target
+                                         bits 8n-1:0
+atom            ``0x81`` to      1       see below
+                ``0xFF``
+=============== ================ ======= ===================================
+
+Every other header value is a decode error. Bit 0 of the flags byte of a
+return or an exception, when set, means that the target is omitted; its
+target bytes are then ignored. The other flag bits are ignored.
+
+An atom header ``1aaaaaaa`` carries a count and the atoms. The most
+significant set bit of the low seven bits marks the count, and the bits below
+it are the atoms, bit 0 first, where 1 means taken. ``0x81`` carries no atom,
+``0x83`` one taken atom, and ``0xC0`` six not-taken atoms.
+
+Alignment
+~~~~~~~~~
+
+After a core reset a lane is not aligned. It discards bytes until it finds
+the eight bytes of a sync packet, at any byte offset and across slot
+boundaries, and is aligned from the byte that follows. A sync packet found
+while aligned has no effect. A decode error gives an error record and
+returns the lane to the unaligned state.
+
+Pad bytes between packets are discarded without using a decode slot, so a
+slot of eight pads costs nothing (see Throughput).
+
+Records
+-------
+
+Every record is 64 bits.
+
+========= ============================================================
+bits      field
+========= ============================================================
+63:60     kind: 1 branch, 2 call, 3 return, 4 exception, 5 timestamp,
+          6 context, 15 error
+59:58     lane, zero from the lane and written by the merge
+57:53     context
+52:48     flags: bit 48 speculative history, bit 49 no target, bit 50
+          wrap, bit 51 not taken, bit 52 zero
+47:0      target address
+========= ============================================================
+
+A timestamp record holds the lane time in bits 55:0 in place of the context,
+flags and target, and bits 57:56 are zero. A context record holds zero in
+bits 47:0. An error record holds the header byte that failed in bits 7:0 and
+zero in bits 47:8.
+
+Decode
+------
+
+Each lane keeps a current context, a 56-bit lane time, and for each context a
+48-bit last address and a return stack. All are zero after a core reset.
+
+- A context packet sets the current context to its number modulo
+  ``NUM_CONTEXTS`` and gives a context record.
+- A timestamp packet with n bytes replaces bits 8n-1:0 of the lane time and
+  gives a timestamp record with the new lane time.
+- A branch packet with n bytes gives a branch record whose target is the last
+  address with bits 8n-1:0 replaced.
+- An atom packet gives one branch record for each atom, in order, with the
+  last address as target and the not-taken flag set for a not-taken atom.
+- A call gives a call record. Its target is the last address with bits 23:0
+  replaced, and its return address, which is pushed on the context's stack,
+  is the last address with bits 15:0 replaced. Both are formed from the last
+  address as it was before the call.
+- A return pops the context's stack. Its target is the popped entry when the
+  target is omitted, else the last address with bits 39:0 replaced. An
+  omitted target with an empty stack gives a return record with target zero
+  and the no-target flag.
+- An exception takes the entry of the exception-vector table selected by its
+  vector number (bits 47:0 of the entry) when the target is omitted, else the
+  last address with bits 39:0 replaced. It does not touch the stack.
+- Every branch, call, return and exception record with a target sets the last
+  address of the current context to that target. An atom record does not
+  change it.
+- Commit and cancel act on the speculation window. Sync and pad give nothing.
+
+Records carry the current context in bits 57:53, timestamp records aside.
+
+Return stack
+------------
+
+Each context has a ring of ``STACK_DEPTH`` = 256 / ``NUM_CONTEXTS`` entries
+(16 at the planned size) with a top index and a count from 0 to
+``STACK_DEPTH``. A push advances the top index, writes the entry and
+increments the count unless it is already full. A push onto a full stack
+overwrites the oldest entry and sets the wrap flag of the call record. A pop
+of a non-empty stack returns the entry at the top index, moves the top index
+back and decrements the count. A pop of an empty stack changes nothing.
+
+The top two entries of each context are held in registers and all entries in
+a 256x64 SRAM (``fakeram_256x64``), at address ``context * STACK_DEPTH +
+index``. Every push writes the SRAM as well as the registers, so the SRAM
+always holds the whole ring, and a pop reads the SRAM only to refill the
+second register. When pops follow each other in one context, the read data
+is bypassed into the top register. The pop, the pointer update and the
+selection of the next top of stack among the ``NUM_CONTEXTS`` contexts on 48
+bits complete in one cycle, so returns can follow each other in every cycle
+in one context.
+
+Speculation window
+------------------
+
+Every record that a lane forms is written into its speculation window, two
+``fakeregfile_128x64`` macros holding 256 records. Bank 0 holds records with
+even sequence numbers and bank 1 the odd ones, so two records can be written
+and two read in every cycle. Records are either committed or speculative.
+Only committed records leave the lane, in order.
+
+- A commit packet commits every speculative record and loads each context's
+  checkpoint of its stack pointer (top index and count) from the live
+  pointer.
+- A cancel packet removes every speculative record and restores every
+  context's stack pointer from its checkpoint in one cycle. The two stack
+  registers of every context are marked for refill, and the context's next
+  pop reads the SRAM first. The current context, the lane time and the last
+  addresses are not restored.
+- An entry that a cancelled call overwrote, after a pop that the cancel
+  undoes, is not restored. A later pop returns what the SRAM then holds,
+  which is the cancelled call's return address.
+- When a record is written and the window then holds 256 speculative
+  records, all of them are committed implicitly, and each leaves with the
+  speculative-history flag set. An implicit commit leaves the checkpoints as
+  they are, so a later cancel still restores the pointers of the last commit
+  packet.
+- A flush request from the merge (``rec_flush``) commits every speculative
+  record implicitly in the same way.
+
+After a core reset every record is committed as it is written until the
+first commit or cancel packet, because the checkpoints start at zero.
+Speculation is all or nothing, and a record counts as speculative from its
+window write to the next commit or cancel packet.
+
+Timestamp hold
+~~~~~~~~~~~~~~
+
+A lane raises ``rec_hold`` while its window holds a timestamp record,
+committed or speculative, that has not yet been sent to the merge. The merge
+uses it to keep other lanes' newer records back (see Merge order).
+
+Exception-vector table
+----------------------
+
+Each lane holds 128 entries of 64 bits in a ``fakeram7_128x64`` macro,
+reached over the configuration port. A write of the low word of an entry
+stores it in a holding register. A write of the high word writes the whole
+entry, high word and held low word, in one cycle. A read of either word reads
+the SRAM. A configuration access waits at most one cycle for the SRAM, and
+then stalls the lane's decode for one cycle. An exception lookup in the same
+cycle as a configuration write reads the old entry, so every lookup returns a
+whole old or a whole new entry.
+
+Lane pipeline
+-------------
+
+========= ====================== ==========================================
+stage     unit                   work
+========= ====================== ==========================================
+L1        input port             register ``slot_valid`` and ``slot_data``,
+                                 write the input buffer
+L2        byte aligner           find the packet boundaries of a slot from
+                                 the entry offset, skip pads, find syncs
+L3        packet parser          take up to two packets from the slot and
+                                 the next one, decode type and payload
+L4        decode                 expand atoms, merge compressed addresses,
+                                 pop or push the stack, start a vector read
+L5        record formation       take the stack or vector target, form up
+                                 to two records
+L6        speculation window     write up to two records, one per bank
+========= ====================== ==========================================
+
+The input buffer holds ``SLOT_CREDITS`` = 12 slots. The lane returns one
+``slot_credit`` pulse for every slot that leaves it. A return packet whose
+last byte arrives at the lane's input port is written into the window at the
+end of L6, six cycles after L1, whenever the lane is not stalled by the input
+buffer, the window or a cancel's refill. The lane's output reads committed
+records from the window, two per cycle, and sends them on ``rec_data`` while
+it holds credits from the merge.
+
+Throughput
+~~~~~~~~~~
+
+A lane accepts one slot per cycle as long as each eight bytes of its stream
+start at most two packets other than pads and give at most two records. An
+atom packet of n atoms gives n records, so longer atom runs take more cycles.
+Call, return and exception packets are eight bytes long, so at most one stack
+or vector operation starts per slot on average. Back-to-back returns in one
+context run at one slot per cycle.
+
+Top data flow
+-------------
+
+The top registers the trace beat at the west edge, steers slot
+``slot_map[k]`` to lane ``k`` in a 4x4 selector, and carries it to each lane
+in three register stages. The lane registers it at its port, so a beat
+reaches the farthest lane's input register four clock edges after it is
+accepted at the pins.
+
+Flow control from lane to top is by credits. The top keeps a credit count for
+every lane, which starts at ``SLOT_CREDITS``, falls by one for every beat
+sent to the lane, and rises by one for every ``slot_credit`` pulse. The credit
+pulses return through three register stages. ``trc_ready`` is registered and
+is high only while every enabled lane holds at least one credit after the
+current cycle's updates, and the core domain is not in reset. With no lane
+enabled every beat is accepted and dropped.
+
+A write of CTRL takes effect as one update between two core cycles, so every
+beat is steered entirely by the old or entirely by the new slot map and
+enables. A disabled lane keeps decoding the slots it has already received.
+
+Merge
+-----
+
+The merge holds a FIFO for each lane made of two ``fakeregfile_128x64``
+macros written and read together as one memory of 128 entries, each a record
+pair. It grants credits to each lane, one for each free entry, with no more
+than ``MERGE_MAX_CREDITS`` = 8 outstanding, and only while the lane's timestamp
+queue has room for two timestamp records for every outstanding credit.
+
+Merge order
+~~~~~~~~~~~
+
+Every record has a lane time, the time of the latest timestamp record before
+it in its lane's stream (zero before the first). The merge keeps, for each
+lane, a queue of the times of the timestamp records in that lane's FIFO
+(``MERGE_TIME_QUEUE`` = 16 entries) and the newest timestamp time that the
+lane has sent. A lane holds a timestamp older than time t when:
+
+- its FIFO holds a timestamp record with a time below t, or
+- its FIFO holds no timestamp record, ``rec_hold`` is high, and the newest
+  timestamp time that the lane has sent is below t.
+
+A record of lane j with lane time t may leave unless another lane holds a
+timestamp older than t. A timestamp record of lane j with time t may leave
+unless another lane holds a timestamp older than t, or a lower-numbered lane
+holds one equal to t. Timestamp records therefore leave in order of time,
+lanes drain in parallel between timestamps, and an empty lane holds nobody
+back. Records of one lane always leave in their lane's order.
+
+Up to four records leave in each cycle, at most two from one lane, as one
+256-bit AXI4-Stream beat. The first lane to be offered a slot rotates each
+cycle. A second record from a lane may go with the first only if it is not a
+timestamp record.
+
+Stalls
+~~~~~~
+
+The merge counts the cycles in which at least one FIFO holds a record, the
+output can take a beat, and no record leaves. After ``FLUSH_CYCLES`` = 16
+such cycles it pulses ``rec_flush`` to every lane whose ``rec_hold`` is high,
+which commits their speculative records (see Speculation window). After
+``RELEASE_CYCLES`` = 32 such cycles the head record of the lowest-numbered
+non-empty FIFO leaves regardless of order. The count restarts whenever a
+record leaves. The release ends the deadlock that a backward step of trace
+time can cause, for example when the traced chip restarts and its time begins
+again from zero. Both events are counted and set interrupt status bits.
+
+Capture output
+~~~~~~~~~~~~~~
+
+Each beat on ``cap_tdata`` holds up to four records, packed from slot 0
+upward, ordered by lane number and then by the lane's order. The merge writes
+the lane number into bits 59:58 of each record. ``cap_tkeep`` has eight bits
+set for each slot that holds a record, and ``cap_tlast`` is high on every
+beat. ``cap_tvalid`` and the data are held until ``cap_tready`` is high.
+
+Registers and configuration
+---------------------------
+
+The AHB-Lite port on ``hclk`` holds no state that the trace path uses. Every
+register, counter and vector-table entry lies in the ``core_clk`` domain and
+is reached by a request and acknowledge handshake through two-stage
+synchronizers, with ``hreadyout`` low until the access completes. Inside the
+core domain the top forwards accesses to the lanes and the merge over their
+configuration ports (``cfg_*``). The register map is in the interface
+description (Finfoot-TDU interface, Registers).
+
+Counters are 32 bits wide, counted in ``core_clk``, wrap at the top, and are
+read as a snapshot taken in the core cycle that serves the read. Interrupt
+status bits are sticky in ``core_clk`` and cleared by writing 1. Only the
+pending level, status AND enable, is synchronized to ``hclk`` and drives
+``irq``.
+
+Clocks and resets
+-----------------
+
+========== ============ ========================================
+clock      frequency    domain
+========== ============ ========================================
+core_clk   850 MHz      everything but the AHB-Lite interface
+hclk       200 MHz      AHB-Lite interface, handshake and irq
+========== ============ ========================================
+
+The two clocks are asynchronous. ``core_rst_n`` and ``hresetn`` each pass
+through a two-stage synchronizer whose stages reset asynchronously
+(``DFFASRHQNx1``, non-scan, bypassed by ``test_mode``), followed by one
+ordinary register. Every other register, the port gates among them, uses
+that register's output, so a reset is asserted and released on a clock edge
+of its own domain. No ASAP7 scan flip-flop has an asynchronous reset, so
+every other register resets synchronously.
+
+A core reset takes effect at the second ``core_clk`` edge after
+``core_rst_n`` falls at the latest. From the edge at which the core domain
+enters reset, ``trc_ready`` and ``cap_tvalid`` are low, no beat is accepted
+or sent, and AHB accesses to the core domain complete with an ERROR response.
+The partitions receive the core reset on ``rst_n`` and register it once more.
+
+A reset of one domain leaves the other running. Every register that the
+trace path uses, and every counter and interrupt status bit, is in the
+``core_clk`` domain under core reset. During ``hresetn`` alone the trace path
+keeps decoding with its configuration, and ``hreadyout`` is high.
+
+Test
+----
+
+Scan is full scan with clock gating, in two modes, functional (``func``,
+``scan_en`` and ``test_mode`` at 0) and scan shift (``shift``, both at 1,
+with both clocks at 100 MHz). Clock gates are ``ICGx1`` cells behind a
+wrapper with ``SE`` on ``scan_en``. Synchronizers and SRAMs sit behind
+wrappers too, and each SRAM wrapper gates the macro's clock with its access
+enable. The non-scan flip-flops are the reset synchronizers' stages and the
+first stage of each data synchronizer.
+
+There are nine chains. Chains 0 to 7 run through the top's ``core_clk``
+registers and then through lane ``c / 2`` (its chain ``c mod 2``), and
+chains 0 and 1 end with the merge's two chains. Chain 8 holds the ``hclk``
+registers. Chains never mix clock domains, so they need no lockup latches.
+ASAP7's scan flip-flop has only an inverted output, so a chain can invert
+its data.
