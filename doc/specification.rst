@@ -194,10 +194,9 @@ Only committed records leave the lane, in order.
 - A flush request from the merge (``rec_flush``) commits every speculative
   record implicitly in the same way.
 
-After a core reset every record is committed as it is written until the
-first commit or cancel packet, because the checkpoints start at zero.
-Speculation is all or nothing, and a record counts as speculative from its
-window write to the next commit or cancel packet.
+Speculation is all or nothing. Every record counts as speculative from its
+window write to the next commit packet or implicit commit, and the
+checkpoints are zero after a core reset.
 
 Timestamp hold
 ~~~~~~~~~~~~~~

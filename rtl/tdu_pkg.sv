@@ -12,7 +12,6 @@ package tdu_pkg;
 
   // speculation window and timestamp queues
   localparam int WINDOW_RECORDS = 256;
-  localparam int LANE_TIME_QUEUE = 8;
   localparam int MERGE_FIFO_PAIRS = 128;
   localparam int MERGE_TIME_QUEUE = 16;
   localparam int MERGE_MAX_CREDITS = 8;
@@ -46,5 +45,20 @@ package tdu_pkg;
   localparam logic [7:0] HDR_COMMIT = 8'h0C;
   localparam logic [7:0] HDR_CANCEL = 8'h0D;
   localparam logic [63:0] SYNC_PATTERN = 64'h8000_0000_0000_0001;
+
+  // packets from the parser to decode
+  typedef enum logic [3:0] {
+    PKT_NONE = 4'd0,
+    PKT_CONTEXT = 4'd1,
+    PKT_TIMESTAMP = 4'd2,
+    PKT_BRANCH = 4'd3,
+    PKT_ATOM = 4'd4,
+    PKT_CALL = 4'd5,
+    PKT_RETURN = 4'd6,
+    PKT_EXCEPTION = 4'd7,
+    PKT_COMMIT = 4'd8,
+    PKT_CANCEL = 4'd9,
+    PKT_ERROR = 4'd10
+  } packet_type_t;
 
 endpackage
