@@ -1,0 +1,329 @@
+module tdu_return_stack
+  import tdu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  input  logic                    advance,
+  input  logic [1:0]              slot_commit,
+  input  logic [1:0]              slot_cancel,
+
+  input  logic                    push,
+  input  logic                    pop,
+  input  logic                    op_slot,
+  input  logic [CONTEXT_BITS-1:0] op_context,
+  input  logic [NUM_CONTEXTS-1:0] op_onehot,
+  input  logic                    need_value,
+  input  logic [47:0]             push_value,
+
+  output logic [47:0]             pop_value,
+  output logic                    empty,
+  output logic                    full,
+  output logic                    refill_stall
+);
+
+  localparam int COUNT_BITS = $clog2(STACK_DEPTH + 1);
+
+  logic [NUM_CONTEXTS-1:0][STACK_BITS-1:0] top_index;
+  logic [NUM_CONTEXTS-1:0][COUNT_BITS-1:0] count;
+  logic [NUM_CONTEXTS-1:0][STACK_BITS-1:0] saved_index;
+  logic [NUM_CONTEXTS-1:0][COUNT_BITS-1:0] saved_count;
+  logic [NUM_CONTEXTS-1:0][47:0]           top_entry;
+  logic [NUM_CONTEXTS-1:0][47:0]           second_entry;
+  logic [NUM_CONTEXTS-1:0]                 top_valid;
+  logic [NUM_CONTEXTS-1:0]                 second_valid;
+
+  logic                    read_valid;
+  logic [CONTEXT_BITS-1:0] read_context;
+  logic                    read_second;
+  logic                    read_for_stall;
+  logic [63:0]             sram_rdata;
+  logic [15:0]             unused_rdata;
+
+  assign unused_rdata = sram_rdata[63:48];
+
+  function automatic logic [STACK_BITS-1:0] index_up(input logic [STACK_BITS-1:0] index);
+    return index == STACK_BITS'(STACK_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [STACK_BITS-1:0] index_down(input logic [STACK_BITS-1:0] index);
+    return index == '0 ? STACK_BITS'(STACK_DEPTH - 1) : index - 1'b1;
+  endfunction
+
+  function automatic logic [7:0] sram_address(input logic [CONTEXT_BITS-1:0] context_number,
+                                              input logic [STACK_BITS-1:0] index);
+    return 8'(context_number) * 8'(STACK_DEPTH) + 8'(index);
+  endfunction
+
+  // operand select
+  logic [STACK_BITS-1:0]   live_index;
+  logic [COUNT_BITS-1:0]   live_count;
+  logic [STACK_BITS-1:0]   checkpoint_index;
+  logic [COUNT_BITS-1:0]   checkpoint_count;
+  logic [47:0]             top_select;
+  logic [47:0]             second_select;
+  logic                    top_valid_select;
+  logic                    second_valid_select;
+
+  always_comb begin
+    live_index = '0;
+    live_count = '0;
+    checkpoint_index = '0;
+    checkpoint_count = '0;
+    top_select = '0;
+    second_select = '0;
+    top_valid_select = 1'b0;
+    second_valid_select = 1'b0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      live_index |= {STACK_BITS{op_onehot[c]}} & top_index[c];
+      live_count |= {COUNT_BITS{op_onehot[c]}} & count[c];
+      checkpoint_index |= {STACK_BITS{op_onehot[c]}} & saved_index[c];
+      checkpoint_count |= {COUNT_BITS{op_onehot[c]}} & saved_count[c];
+      top_select |= {48{op_onehot[c]}} & top_entry[c];
+      second_select |= {48{op_onehot[c]}} & second_entry[c];
+      top_valid_select |= op_onehot[c] & top_valid[c];
+      second_valid_select |= op_onehot[c] & second_valid[c];
+    end
+  end
+
+  // operation
+  // A cancel ahead of the operation in the same cycle restores the pointer
+  // first and leaves no valid register, so only the read issued for this
+  // operation may supply its entry.
+  logic                  cancel_before;
+  logic                  cancel_after;
+  logic                  arrival;
+  logic [STACK_BITS-1:0] index_in;
+  logic [COUNT_BITS-1:0] count_in;
+  logic [47:0]           top_in;
+  logic [47:0]           second_in;
+  logic                  top_in_valid;
+  logic                  second_in_valid;
+
+  assign cancel_before = op_slot && slot_cancel[0];
+  assign cancel_after = !op_slot && slot_cancel[1];
+  assign arrival = read_valid && read_context == op_context && (!cancel_before || read_for_stall);
+  assign index_in = cancel_before ? checkpoint_index : live_index;
+  assign count_in = cancel_before ? checkpoint_count : live_count;
+  assign top_in = arrival && !read_second ? sram_rdata[47:0] : top_select;
+  assign second_in = arrival && read_second ? sram_rdata[47:0] : second_select;
+  assign top_in_valid = (!cancel_before && top_valid_select) || (arrival && !read_second);
+  assign second_in_valid = (!cancel_before && second_valid_select) || (arrival && read_second);
+
+  assign empty = count_in == '0;
+  assign full = count_in == COUNT_BITS'(STACK_DEPTH);
+  assign pop_value = top_in;
+  assign refill_stall = pop && need_value && !empty && !top_in_valid;
+
+  logic                  pop_taken;
+  logic                  push_taken;
+  logic [STACK_BITS-1:0] index_out;
+  logic [COUNT_BITS-1:0] count_out;
+  logic [47:0]           top_out;
+  logic                  top_out_valid;
+
+  assign pop_taken = advance && pop && !empty;
+  assign push_taken = advance && push;
+
+  always_comb begin
+    index_out = index_in;
+    count_out = count_in;
+    top_out = second_in;
+    top_out_valid = second_in_valid;
+    if (push) begin
+      index_out = index_up(index_in);
+      count_out = full ? count_in : count_in + 1'b1;
+      top_out = push_value;
+      top_out_valid = 1'b1;
+    end else if (!empty) begin
+      index_out = index_down(index_in);
+      count_out = count_in - 1'b1;
+    end
+  end
+
+  // sram port
+  // After a pop the first missing register is read back, the top one when
+  // no valid second register moved up, else the one below it.
+  logic                  refill_read;
+  logic                  refill_second;
+  logic                  stall_read;
+  logic                  sram_enable;
+  logic [STACK_BITS-1:0] sram_index;
+
+  assign refill_second = second_in_valid;
+  assign refill_read = pop_taken && !cancel_after
+                       && (refill_second ? count_out > COUNT_BITS'(1) : count_out != '0);
+  assign stall_read = refill_stall;
+  assign sram_enable = push_taken || refill_read || stall_read;
+
+  always_comb begin
+    if (push_taken) begin
+      sram_index = index_out;
+    end else if (refill_read) begin
+      sram_index = refill_second ? index_down(index_out) : index_out;
+    end else begin
+      sram_index = index_in;
+    end
+  end
+
+  tdu_sram_256x64 u_sram (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (sram_enable),
+    .write  (push_taken),
+    .addr   (sram_address(op_context, sram_index)),
+    .wdata  ({16'h0000, push_value}),
+    .rdata  (sram_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= refill_read || stall_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_context <= op_context;
+    read_second <= refill_read && refill_second;
+    read_for_stall <= stall_read;
+  end
+
+  // pointers and checkpoints
+  logic                                    any_cancel;
+  logic                                    any_commit;
+  logic [NUM_CONTEXTS-1:0]                 op_hit;
+  logic [NUM_CONTEXTS-1:0][STACK_BITS-1:0] index_next;
+  logic [NUM_CONTEXTS-1:0][COUNT_BITS-1:0] count_next;
+  logic [NUM_CONTEXTS-1:0][STACK_BITS-1:0] saved_index_next;
+  logic [NUM_CONTEXTS-1:0][COUNT_BITS-1:0] saved_count_next;
+
+  assign any_cancel = advance && |slot_cancel;
+  assign any_commit = advance && |slot_commit;
+  assign op_hit = (push_taken || pop_taken) ? op_onehot : '0;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      index_next[c] = top_index[c];
+      count_next[c] = count[c];
+      saved_index_next[c] = saved_index[c];
+      saved_count_next[c] = saved_count[c];
+      if (advance) begin
+        for (int j = 0; j < 2; j++) begin
+          if (slot_cancel[j]) begin
+            index_next[c] = saved_index_next[c];
+            count_next[c] = saved_count_next[c];
+          end
+          if (slot_commit[j]) begin
+            saved_index_next[c] = index_next[c];
+            saved_count_next[c] = count_next[c];
+          end
+          if (op_hit[c] && int'(op_slot) == j) begin
+            index_next[c] = index_out;
+            count_next[c] = count_out;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_index <= '0;
+      count <= '0;
+    end else begin
+      top_index <= index_next;
+      count <= count_next;
+    end
+  end
+
+  logic saved_clk;
+
+  tdu_clock_gate u_saved_gate (
+    .clk      (clk),
+    .enable   (any_commit || rst),
+    .scan_en  (scan_en),
+    .gated_clk(saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    if (rst) begin
+      saved_index <= '0;
+      saved_count <= '0;
+    end else begin
+      saved_index <= saved_index_next;
+      saved_count <= saved_count_next;
+    end
+  end
+
+  // entry registers
+  // The operation's context takes the operation's result. Any other context
+  // named by a returning read takes the read data.
+  logic [NUM_CONTEXTS-1:0] arrival_here;
+
+  always_comb begin
+    arrival_here = '0;
+    arrival_here[read_context] = read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_valid <= '0;
+      second_valid <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CONTEXTS; c++) begin
+        if (op_hit[c]) begin
+          top_valid[c] <= top_out_valid && !cancel_after;
+          second_valid[c] <= push && top_in_valid && !cancel_after;
+        end else if (any_cancel) begin
+          top_valid[c] <= 1'b0;
+          second_valid[c] <= 1'b0;
+        end else if (arrival_here[c]) begin
+          top_valid[c] <= top_valid[c] || !read_second;
+          second_valid[c] <= second_valid[c] || read_second;
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_entry
+    logic        top_clk;
+    logic        second_clk;
+    logic [47:0] top_stored;
+    logic [47:0] second_stored;
+
+    assign top_entry[c] = top_stored;
+    assign second_entry[c] = second_stored;
+
+    tdu_clock_gate u_top_gate (
+      .clk      (clk),
+      .enable   (op_hit[c] || (arrival_here[c] && !read_second)),
+      .scan_en  (scan_en),
+      .gated_clk(top_clk)
+    );
+
+    tdu_clock_gate u_second_gate (
+      .clk      (clk),
+      .enable   ((op_hit[c] && push) || (arrival_here[c] && read_second)),
+      .scan_en  (scan_en),
+      .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge top_clk) begin
+      top_stored <= op_hit[c] ? top_out : sram_rdata[47:0];
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_stored <= op_hit[c] ? top_in : sram_rdata[47:0];
+    end
+  end
+
+  // The refill stall lasts one cycle, because the read it issues returns in
+  // the next cycle for the same held operation.
+  assert property (@(posedge clk) disable iff (rst) $past(refill_stall) -> !refill_stall);
+
+  assert property (@(posedge clk) disable iff (rst) !(push_taken && (refill_read || stall_read)));
+
+endmodule
