@@ -84,9 +84,11 @@ Alignment
 
 After a core reset a lane is not aligned. It discards bytes until it finds
 the eight bytes of a sync packet, at any byte offset and across slot
-boundaries, and is aligned from the byte that follows. A sync packet found
-while aligned has no effect. A decode error gives an error record and
-returns the lane to the unaligned state.
+boundaries, and is aligned from the byte that follows. While aligned, a sync
+header is taken as an eight-byte packet without effect, and its payload is
+not checked. A decode error gives an error record and returns the lane to
+the unaligned state, and the search for a sync starts at the byte after the
+failing header.
 
 Pad bytes between packets are discarded without using a decode slot, so a
 slot of eight pads costs nothing (see Throughput).
@@ -120,7 +122,8 @@ Each lane keeps a current context, a 56-bit lane time, and for each context a
 48-bit last address and a return stack. All are zero after a core reset.
 
 - A context packet sets the current context to its number modulo
-  ``NUM_CONTEXTS`` and gives a context record.
+  ``NUM_CONTEXTS`` and gives a context record, which carries the new
+  context.
 - A timestamp packet with n bytes replaces bits 8n-1:0 of the lane time and
   gives a timestamp record with the new lane time.
 - A branch packet with n bytes gives a branch record whose target is the last
@@ -192,7 +195,12 @@ Only committed records leave the lane, in order.
   they are, so a later cancel still restores the pointers of the last commit
   packet.
 - A flush request from the merge (``rec_flush``) commits every speculative
-  record implicitly in the same way.
+  record already in the window implicitly in the same way. Records still in
+  L4 and L5 are not flushed.
+- The lane keeps at most two ranges of implicitly committed records that have
+  not yet left. A commit packet that would start a third waits until the
+  oldest range has left, which can only happen when flushes and commit
+  packets alternate within the unsent records.
 
 Speculation is all or nothing. Every record counts as speculative from its
 window write to the next commit packet or implicit commit, and the
@@ -203,7 +211,10 @@ Timestamp hold
 
 A lane raises ``rec_hold`` while its window holds a timestamp record,
 committed or speculative, that has not yet been sent to the merge. The merge
-uses it to keep other lanes' newer records back (see Merge order).
+uses it to keep other lanes' newer records back (see Merge order). The signal
+rises in the cycle after the timestamp's window write and falls no earlier
+than the cycle after the record is sent, so the merge never sees a
+timestamp in neither place.
 
 Exception-vector table
 ----------------------
@@ -229,10 +240,12 @@ L2        byte aligner           find the packet boundaries of a slot from
                                  the entry offset, skip pads, find syncs
 L3        packet parser          take up to two packets from the slot and
                                  the next one, decode type and payload
-L4        decode                 expand atoms, merge compressed addresses,
-                                 pop or push the stack, start a vector read
-L5        record formation       take the stack or vector target, form up
-                                 to two records
+L4        decode                 expand atoms, track context and lane
+                                 time, schedule stack operations, start a
+                                 vector read
+L5        record formation       merge compressed addresses, pop or push
+                                 the stack, take the stack or vector
+                                 target, form up to two records
 L6        speculation window     write up to two records, one per bank
 ========= ====================== ==========================================
 
@@ -240,15 +253,20 @@ The input buffer holds ``SLOT_CREDITS`` = 12 slots. The lane returns one
 ``slot_credit`` pulse for every slot that leaves it. A return packet whose
 last byte arrives at the lane's input port is written into the window at the
 end of L6, six cycles after L1, whenever the lane is not stalled by the input
-buffer, the window or a cancel's refill. The lane's output reads committed
+buffer, the window, a cancel's refill, a configuration access to the vector
+table (one cycle), a second stack operation among the same two packets, or
+an atom run ahead of it among them. Address reconstruction sits in L5
+rather than L4 because an omitted exception target arrives from the vector
+SRAM in L5, and a branch behind it in the same cycle needs it as its base. The lane's output reads committed
 records from the window, two per cycle, and sends them on ``rec_data`` while
 it holds credits from the merge.
 
 Throughput
 ~~~~~~~~~~
 
-A lane accepts one slot per cycle as long as each eight bytes of its stream
-start at most two packets other than pads and give at most two records. An
+A lane accepts one slot per cycle as long as each slot starts at most two
+packets other than pads and syncs and gives at most two records. A packet
+counts in the slot where it starts. An
 atom packet of n atoms gives n records, so longer atom runs take more cycles.
 Call, return and exception packets are eight bytes long, so at most one stack
 or vector operation starts per slot on average. Back-to-back returns in one
@@ -305,20 +323,29 @@ lanes drain in parallel between timestamps, and an empty lane holds nobody
 back. Records of one lane always leave in their lane's order.
 
 Up to four records leave in each cycle, at most two from one lane, as one
-256-bit AXI4-Stream beat. The first lane to be offered a slot rotates each
-cycle. A second record from a lane may go with the first only if it is not a
-timestamp record.
+256-bit AXI4-Stream beat. Lanes are offered slots in a rotating order, which
+advances every cycle, and each takes up to two records until the four slots
+are used. A second record from a lane may go with the first only if it is
+not a timestamp record. Each timestamp record needs a fresh comparison, so
+at most one timestamp record leaves every two cycles.
+
+Where the tie rule meets a lane that has no timestamp in its FIFO but holds
+one in its window, a newest-sent time equal to t counts as an equal
+timestamp, so the order stays deterministic.
 
 Stalls
 ~~~~~~
 
 The merge counts the cycles in which at least one FIFO holds a record, the
-output can take a beat, and no record leaves. After ``FLUSH_CYCLES`` = 16
+output register can take a beat, and no record leaves. The count holds in
+other cycles and stops at 32. After ``FLUSH_CYCLES`` = 16
 such cycles it pulses ``rec_flush`` to every lane whose ``rec_hold`` is high,
 which commits their speculative records (see Speculation window). After
 ``RELEASE_CYCLES`` = 32 such cycles the head record of the lowest-numbered
 non-empty FIFO leaves regardless of order. The count restarts whenever a
-record leaves. The release ends the deadlock that a backward step of trace
+record leaves. A flush that reaches several lanes counts once, and a
+release waits for the head of the lowest-numbered lane to be loaded. The
+release ends the deadlock that a backward step of trace
 time can cause, for example when the traced chip restarts and its time begins
 again from zero. Both events are counted and set interrupt status bits.
 
