@@ -191,7 +191,8 @@ Only committed records leave the lane, in order.
   which is the cancelled call's return address.
 - When a record is written and the window then holds 256 speculative
   records, all of them are committed implicitly, and each leaves with the
-  speculative-history flag set. An implicit commit leaves the checkpoints as
+  speculative-history flag set. Timestamp records are the exception, because
+  bit 48 is part of their time. An implicit commit leaves the checkpoints as
   they are, so a later cancel still restores the pointers of the last commit
   packet.
 - A flush request from the merge (``rec_flush``) commits every speculative

@@ -337,8 +337,9 @@ module tdu_spec_window
   always_comb begin
     read_record[0] = swap ? bank_rdata[1] : bank_rdata[0];
     read_record[1] = swap ? bank_rdata[0] : bank_rdata[1];
-    read_record[0][FLAG_SPECULATIVE] = read_record[0][FLAG_SPECULATIVE] || flag_held[0];
-    read_record[1][FLAG_SPECULATIVE] = read_record[1][FLAG_SPECULATIVE] || flag_held[1];
+    // bit 48 of a timestamp record is a time bit, so it is never flagged
+    read_record[0][FLAG_SPECULATIVE] = read_record[0][FLAG_SPECULATIVE] || (flag_held[0] && read_record[0][63:60] != KIND_TIMESTAMP);
+    read_record[1][FLAG_SPECULATIVE] = read_record[1][FLAG_SPECULATIVE] || (flag_held[1] && read_record[1][63:60] != KIND_TIMESTAMP);
   end
 
   // flag ranges
