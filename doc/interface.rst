@@ -75,9 +75,21 @@ high with ``hreadyout`` high. ``hrdata`` is valid in the last cycle of a read
 with an OKAY response.
 
 An access gets ERROR when ``hsize`` is not a word, when the address is not
-mapped, or when the core domain is in reset at any time during the access. A
-write to a read-only register is ignored with OKAY. During ``hresetn``
-``hreadyout`` is high, ``hresp`` is low and ``irq`` is low.
+word-aligned or not mapped, or when it starts while the core domain is in
+reset. An access that starts in reset changes nothing. A core reset that
+arrives while an access is under way ends it with ERROR, except within about
+two ``hclk`` cycles of its completion, where the synchronizer may still let
+it end with OKAY. A write to a read-only register is ignored with OKAY, and
+``hrdata`` is 0 for writes. During ``hresetn`` ``hreadyout`` is high,
+``hresp`` is low and ``irq`` is low.
+
+The AHB-Lite side leaves reset at the third rising ``hclk`` edge after
+``hresetn`` rises, and the first address phase served is the one sampled at
+the fourth. Likewise the first access served after a core reset is the one
+sampled at the fourth ``hclk`` edge after ``core_rst_n`` rises, because the
+AHB-Lite side learns of the core reset through a third reset synchronizer.
+Earlier transfers see ``hreadyout`` high and complete without effect, or with
+ERROR while the core is in reset.
 
 Registers
 ---------
@@ -109,11 +121,17 @@ address                     access   reset        contents
 =========================== ======== ============ ======================================
 
 Unused bits read 0. Write-only registers read 0. Every other address in
-0x0000 to 0x1FFF that the table does not name, and every address from 0x2000
-up, gives ERROR.
+0x0000 to 0x1FFF that the table does not name (0x0048 among them), and every
+address from 0x2000 up, gives ERROR.
+
+BEATS and STALLS count one cycle after the event, and the merge counts
+RECORDS where a record leaves the merge, ahead of the top's capture register
+slice. A read therefore matches the counts at the pins once traffic has been
+quiet for a few cycles.
 
 Interrupt status bits are set by events in the core domain and stay set until
-written with 1.
+written with 1. Bits 7:0 are set when the record leaves the merge, which can
+be some cycles before it is taken on ``cap_tdata``.
 
 ====== =============================================================
 bit    event

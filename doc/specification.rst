@@ -387,6 +387,7 @@ hclk       200 MHz      AHB-Lite interface, handshake and irq
 ========== ============ ========================================
 
 The two clocks are asynchronous. ``core_rst_n`` and ``hresetn`` each pass
+into their own domain, and ``core_rst_n`` also into the ``hclk`` domain,
 through a two-stage synchronizer whose stages reset asynchronously
 (``DFFASRHQNx1``, non-scan, bypassed by ``test_mode``), followed by one
 ordinary register. Every other register, the port gates among them, uses
