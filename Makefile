@@ -1,0 +1,132 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+RTL_PACKAGES = rtl/tdu_pkg.sv $(filter-out rtl/tdu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SHARED = flow/common.mk $(addprefix flow/scripts/,tracks.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl macros.tcl pins.tcl)
+FLOW_FILES_tdu_lane = $(addprefix flow/scripts/,lane_macros.tcl lane_pins.tcl pdn_partition.tcl)
+FLOW_FILES_tdu_merge = $(addprefix flow/scripts/,merge_macros.tcl merge_pins.tcl pdn_partition.tcl)
+FLOW_FILES_tdu_top = $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl pdn_top.tcl)
+
+MACROS_tdu_lane = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+MACROS_tdu_merge = fakeregfile_128x64
+MACROS_tdu_top = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+
+# the top is built on the partitions' views
+BLOCKS_tdu_top = tdu_lane tdu_merge
+block_views = $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)$(2))
+block_stamps = $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/written)
+
+lane = tdu_lane
+merge = tdu_merge
+top = tdu_top
+
+.PHONY: all top ci early-merge early-top pictures
+.SECONDARY:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+all: place-lane report-lane place-merge report-merge
+
+top: place-top
+
+# per level, as synth-lane, floorplan-lane, globalplace-lane, place-lane, report-lane, check-lane, placecheck-lane, views-lane and ci-lane
+stage_defs = $(foreach stage,$(2),build/$(1)/$(stage).def)
+synth-%: $$(call stage_defs,$$($$*),1_synth) ;
+floorplan-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan) ;
+globalplace-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan 3_3_place_gp) ;
+place-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan 3_3_place_gp 3_place) ;
+report-%: build/$$($$*)/reports/3_place_timing.txt ;
+clean-%:
+	rm -rf build/$($*)
+
+# synthesis
+build/%/1_2_yosys.v: $(RTL_FILES) constraints/%.sdc tools/synth.tcl $$(call block_stamps,$$*)
+	mkdir -p $(@D)/logs $(@D)/reports
+	DESIGN_NAME=$* SYNTH_DIR=$(@D)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/$*.sdc \
+	RTL_FILES="$(RTL_FILES)" SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) BLACKBOXES="$(BLOCKS_$*)" \
+	MACRO_LIBS="$(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(call block_views,$*,_slow.lib)" \
+	MACRO_LEFS="$(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef) $(call block_views,$*,.lef)" \
+	$(SYNTH_CMD) > $(@D)/logs/1_2_synth.log 2>&1
+	cp $(@D)/synth/synth.v $@
+	cp constraints/$*.sdc $(@D)/1_2_yosys.sdc
+
+# layout stages in the stock flow, one folder a level
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) RESULTS_DIR=$(CURDIR)/build/$(1) LOG_DIR=$(CURDIR)/build/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/build/$(1)/reports OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+build/%/1_synth.odb: build/%/1_2_yosys.v flow/%/config.mk
+	$(call flow,$*) do-1_synth
+
+build/%/2_floorplan.odb: build/%/1_synth.odb $(FLOW_SHARED) $$(FLOW_FILES_$$*)
+	$(call flow,$*) do-floorplan
+
+build/%/3_3_place_gp.odb: build/%/2_floorplan.odb
+	$(call flow,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+build/%/3_place.odb: build/%/3_3_place_gp.odb
+	$(call flow,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# a DEF beside every database
+build/%.def: build/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_CMD) flow/scripts/write_def.tcl > $(@D)/logs/$(notdir $(@:.def=_def.log)) 2>&1
+
+# placed timing in func at the slow corner
+build/%/reports/3_place_timing.txt: build/%/3_place.odb scripts/report_placed.tcl
+	$(call flow,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_place_report \
+	STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/$*.sdc REPORT_FILE=$(CURDIR)/$@
+
+# checks on a placed level: the constraints in every mode, then the floorplan, scan and supply targets
+CHECK_MODES = func shift
+check_constraints = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl \
+	RUN_LOG_NAME_STEM=check_constraints_$(3) STAGE_ODB=$(CURDIR)/build/$(1)/$(2).odb \
+	SDC_SOURCE=$(CURDIR)/constraints/$(1).sdc CHECK_MODE=$(3)
+check_layout = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl \
+	RUN_LOG_NAME_STEM=check_layout STAGE_ODB=$(CURDIR)/build/$(1)/$(2).odb CHECK_STAGE=$(3)
+
+check-%: build/$$($$*)/3_3_place_gp.def
+	$(foreach mode,$(CHECK_MODES),$(call check_constraints,$($*),3_3_place_gp,$(mode)) && ) true
+	$(call check_layout,$($*),3_3_place_gp,global)
+
+# the same layout checks on the detailed placement, where the rails must reach every cell
+placecheck-%: build/$$($$*)/3_place.def
+	$(call check_layout,$($*),3_place,detailed)
+
+# continuous integration: the lane through global placement with the own checks, and every
+# level's early sign-off run on what it placed, or for the top on its synthesized netlist
+ci: ci-lane early-merge early-top
+
+ci-%: check-%
+	signoff run signoff/$($*).toml --early build/$($*)/3_3_place_gp.def
+
+early-merge: build/tdu_merge/3_3_place_gp.def
+	signoff run signoff/tdu_merge.toml --early $<
+
+early-top: build/tdu_top/1_2_yosys.v
+	signoff run signoff/tdu_top.toml --early $<
+
+# a partition's views for the top, from its latest stage
+VIEW_STAGE ?= 3_place
+build/%/views/written: build/%/$(VIEW_STAGE).odb flow/scripts/write_views.tcl constraints/%.sdc
+	$(foreach corner,slow typical fast,$(call flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	RUN_LOG_NAME_STEM=views_$(corner) STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/$*.sdc \
+	VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(@D) && ) touch $@
+
+views-%: build/$$($$*)/views/written ;
+
+# layout pictures
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+pictures: build/pictures/tdu_lane.png build/pictures/tdu_merge.png $(if $(wildcard build/tdu_top/3_place.def),build/pictures/tdu_top.png)
+
+build/pictures/%.png: build/%/3_place.def scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	LEF_FILES="$(PICTURE_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef) $(call block_views,$*,.lef)" \
+	openroad -no_init -no_splash -exit scripts/picture.tcl > $(@D)/$*.log 2>&1

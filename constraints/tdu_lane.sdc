@@ -1,0 +1,68 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 1176 shift 10000} $mode]
+set budget [expr {$period / 2.0}]
+
+# core_clk
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# mode
+# scan_en and test_mode are static within a mode: 0 in func, 1 in shift.
+# the flow leaves scan_en free (SCAN_ENABLE_FREE) so that repair also sees the shift paths.
+set test_level [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_level [get_ports test_mode]
+if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
+  set_case_analysis $test_level [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# port environment
+# the views are written without driving cells, which their timing model would count into every arc
+if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# port budgets, half the period on each side of the boundary
+set outside [at_mean_arrival core_clk]
+
+# input slot
+set_input_delay {*}$outside -max $budget [get_ports {slot_valid slot_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {slot_valid slot_data[*]}]
+set_output_delay {*}$outside -max $budget [get_ports slot_credit]
+set_output_delay {*}$outside -min 0 [get_ports slot_credit]
+
+# record bus
+set_output_delay {*}$outside -max $budget [get_ports {rec_valid[*] rec_data[*] rec_hold}]
+set_output_delay {*}$outside -min 0 [get_ports {rec_valid[*] rec_data[*] rec_hold}]
+set_input_delay {*}$outside -max $budget [get_ports {rec_credit rec_flush}]
+set_input_delay {*}$outside -min 0 [get_ports {rec_credit rec_flush}]
+
+# configuration
+set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# reset and test
+set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

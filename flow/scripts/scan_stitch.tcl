@@ -1,0 +1,131 @@
+# scan chains stitched by location after the first global placement, each segment ending at its scan_out
+# SCAN_CHAINS names the chains of each clock domain, as {core_clk {0 1}}; chains never mix domains
+set block [ord::get_db_block]
+set stripe_height [ord::microns_to_dbu 5.0]
+
+# the port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# serpentine through stripes of rows, west to east and back
+proc serpentine {flops stripe_height} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set stripe [expr {$y / $stripe_height}]
+    set along [expr {$stripe % 2 ? -$x : $x}]
+    lappend keyed [list $stripe $along $y $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $entry 3 }
+}
+
+# scan flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+}
+foreach domain [dict keys $domains] {
+  if {![dict exists $::env(SCAN_CHAINS) $domain]} {
+    error "scan stitch: [llength [dict get $domains $domain]] scan flops on '$domain', which has no chains"
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+dict for {domain chains} $::env(SCAN_CHAINS) {
+  if {![dict exists $domains $domain]} {
+    error "scan stitch: no scan flop on $domain"
+  }
+  set ordered [serpentine [dict get $domains $domain] $stripe_height]
+  set total [llength $ordered]
+  set count [llength $chains]
+  set position 0
+  foreach chain $chains {
+    set first [expr {$position * $total / $count}]
+    set last [expr {($position + 1) * $total / $count - 1}]
+    set members [lrange $ordered $first $last]
+
+    # the segment follows what drives scan_out now: a hardened block's chain, or else scan_in
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_out getNet]
+    set driver [driver_of $net]
+    if {$net ne "NULL"} {
+      $scan_out disconnect
+    }
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver ne "NULL" && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+      set scan_in [$block findBTerm "scan_in\[$chain\]"]
+      set net [$scan_in getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+      }
+    }
+
+    foreach flop $members {
+      [$flop findITerm SI] connect $net
+      set net [output_net $flop QN]
+    }
+    $scan_out connect $net
+
+    puts $report "chain $chain $domain [llength $members]"
+    foreach flop $members {
+      puts $report "  [$flop getName]"
+    }
+    puts "scan stitch: chain $chain on $domain, [llength $members] flops"
+    incr position
+  }
+}
+close $report

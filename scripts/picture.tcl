@@ -1,0 +1,22 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# the rails on M1 and M2 would hide the cells: only the straps are drawn
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in {M1 M2}} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1200.0}] $::env(IMAGE_FILE)
