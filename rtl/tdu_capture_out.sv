@@ -1,6 +1,7 @@
 module tdu_capture_out (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         m_axis_tvalid,
   output logic         m_axis_tready,
@@ -17,48 +18,62 @@ module tdu_capture_out (
 
   localparam int PAYLOAD_BITS = 256 + 32 + 1;
 
-  logic [1:0][PAYLOAD_BITS-1:0] entry;
-  logic                         write_pointer;
-  logic                         read_pointer;
-  logic [1:0]                   count;
-  logic [1:0]                   count_next;
-  logic                         ready_q;
-  logic                         in_fire;
-  logic                         out_fire;
+  logic                    out_valid;
+  logic                    skid_valid;
+  logic [PAYLOAD_BITS-1:0] out_payload;
+  logic [PAYLOAD_BITS-1:0] skid_payload;
+  logic                    in_fire;
+  logic                    out_free;
+  logic                    out_load;
+  logic                    skid_load;
+  logic                    out_clk;
+  logic                    skid_clk;
 
-  // two entries behind a read pointer keep cap_tready away from the payload registers
-  assign m_axis_tready = ready_q;
-  assign in_fire = m_axis_tvalid & ready_q;
-  assign cap_tvalid = (count != 2'd0) & rst_n;
-  assign out_fire = cap_tvalid & cap_tready;
-  assign count_next = count + 2'(in_fire) - 2'(out_fire);
+  // skid buffer with the output register on the pins
+  assign m_axis_tready = !skid_valid;
+  assign in_fire = m_axis_tvalid && !skid_valid;
+  assign out_free = !out_valid || cap_tready;
+  assign out_load = out_free && (skid_valid || in_fire);
+  assign skid_load = !out_free && in_fire;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      count <= '0;
-      ready_q <= 1'b1;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      count <= count_next;
-      ready_q <= count_next != 2'd2;
-      if (in_fire) begin
-        write_pointer <= ~write_pointer;
-      end
-      if (out_fire) begin
-        read_pointer <= ~read_pointer;
+      if (out_free) begin
+        out_valid <= skid_valid || in_fire;
+        skid_valid <= 1'b0;
+      end else if (in_fire) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (in_fire && write_pointer == 1'(i)) begin
-        entry[i] <= {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
-      end
-    end
+  // cap_tready arrives late in the cycle, so it reaches the payload registers only through their clock gates
+  tdu_clock_gate u_out_gate (
+    .clk(core_clk),
+    .enable(out_load),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  tdu_clock_gate u_skid_gate (
+    .clk(core_clk),
+    .enable(skid_load),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_payload <= skid_valid ? skid_payload : {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
   end
 
-  assign {cap_tlast, cap_tkeep, cap_tdata} = entry[read_pointer];
+  always_ff @(posedge skid_clk) begin
+    skid_payload <= {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+  end
+
+  assign cap_tvalid = out_valid && rst_n;
+  assign {cap_tlast, cap_tkeep, cap_tdata} = out_payload;
 
 endmodule

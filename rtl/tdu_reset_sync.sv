@@ -8,6 +8,7 @@ module tdu_reset_sync (
   logic first_qn;
   logic second_qn;
   logic reset_q;
+  logic test_mode_n;
 
   // the first stage resets and the second sets, which lets the second take the first's QN with no gate between them
   DFFASRHQNx1_ASAP7_75t_R u_first_stage (
@@ -30,7 +31,19 @@ module tdu_reset_sync (
     reset_q <= second_qn;
   end
 
-  // bypass placed after the register, where scan shift through it cannot disturb the reset
-  assign reset_out_n = test_mode ? reset_in_n : reset_q;
+  // bypass placed after the register, where scan shift through it cannot disturb the reset.
+  // kit cells keep the select visible, so that test_mode held at 0 cuts the raw reset from every timing path.
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(reset_in_n),
+    .B1(test_mode_n),
+    .B2(reset_q),
+    .Y(reset_out_n)
+  );
 
 endmodule

@@ -146,6 +146,7 @@ module tdu_top
   tdu_capture_out u_capture_out (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
