@@ -61,6 +61,9 @@
   "bench": {
     "top": "tdu_tb",
     "files": [
+      "tb/tdu_tb_trace.sv",
+      "tb/tdu_tb_capture.sv",
+      "tb/tdu_tb_ahb.sv",
       "tb/tdu_tb.sv"
     ],
     "inc": [],
@@ -69,7 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=returns",
+      "+test=staggered",
+      "+test=specfull",
+      "+test=cancel",
+      "+test=idle",
+      "+test=restart",
+      "+test=hold",
+      "+test=vectors",
+      "+test=resets",
+      "+test=registers",
+      "+test=slotmap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,9 @@
       "rtl/tdu_top.sv",
       "rtl/tdu_trace_in.sv",
       "rtl/tdu_vector_table.sv",
+      "tb/tdu_tb_trace.sv",
+      "tb/tdu_tb_capture.sv",
+      "tb/tdu_tb_ahb.sv",
       "tb/tdu_tb.sv"
     ],
     "inc": [],
@@ -56,7 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=returns",
+      "+test=staggered",
+      "+test=specfull",
+      "+test=cancel",
+      "+test=idle",
+      "+test=restart",
+      "+test=hold",
+      "+test=vectors",
+      "+test=resets",
+      "+test=registers",
+      "+test=slotmap"
     ],
     "instance": "dut.u_merge"
   },

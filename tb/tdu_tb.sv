@@ -1,0 +1,796 @@
+`timescale 1ns/1ps
+
+module tdu_tb;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] ADDR_BEATS = 16'h0010;
+  localparam logic [15:0] ADDR_STALLS = 16'h0020;
+  localparam logic [15:0] ADDR_COUNT_CLEAR = 16'h0024;
+  localparam logic [15:0] ADDR_RECORDS = 16'h0030;
+  localparam logic [15:0] ADDR_RELEASES = 16'h0040;
+  localparam logic [15:0] ADDR_FLUSHES = 16'h0044;
+  localparam logic [15:0] ADDR_MERGE_CLEAR = 16'h004C;
+  localparam logic [15:0] ADDR_VECTORS = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5444_5501;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_E40F;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_FF0F;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_03FF;
+
+  localparam int MAX_WRITES = 4096;
+  localparam int WATCHDOG_CYCLES = 4000;
+  localparam int RUN_CYCLES_FIXED = 30000;
+  localparam int RUN_CYCLES_PER_BEAT = 20;
+  localparam int DRAIN_CYCLES = 300;
+  localparam real HCLK_PERIOD = 5.0;
+
+  // Each *_late signal rises a quarter period before its clock's rising edge,
+  // where the bench samples, and falls a quarter period after it, where the
+  // bench drives, so no check or stimulus sits on a clock edge.
+  logic core_clk;
+  logic core_late;
+  logic hclk;
+  logic hclk_late;
+  logic core_rst_n;
+  logic hresetn;
+
+  logic         trc_valid;
+  logic         trc_ready;
+  logic [255:0] trc_data;
+  logic         cap_tvalid;
+  logic         cap_tready;
+  logic [255:0] cap_tdata;
+  logic [31:0]  cap_tkeep;
+  logic         cap_tlast;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  logic [31:0] ctrl_shadow;
+
+  tdu_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .trc_valid  (trc_valid),
+    .trc_ready  (trc_ready),
+    .trc_data   (trc_data),
+    .cap_tvalid (cap_tvalid),
+    .cap_tready (cap_tready),
+    .cap_tdata  (cap_tdata),
+    .cap_tkeep  (cap_tkeep),
+    .cap_tlast  (cap_tlast),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .irq        (irq),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  tdu_tb_trace trace (
+    .core_late  (core_late),
+    .core_rst_n (core_rst_n),
+    .ctrl       (ctrl_shadow),
+    .trc_valid  (trc_valid),
+    .trc_data   (trc_data),
+    .trc_ready  (trc_ready)
+  );
+
+  tdu_tb_capture capture (
+    .core_late  (core_late),
+    .core_rst_n (core_rst_n),
+    .accepted   (trace.accepted),
+    .cap_tvalid (cap_tvalid),
+    .cap_tready (cap_tready),
+    .cap_tdata  (cap_tdata),
+    .cap_tkeep  (cap_tkeep),
+    .cap_tlast  (cap_tlast)
+  );
+
+  tdu_tb_ahb ahb (
+    .hclk       (hclk),
+    .hclk_late  (hclk_late),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .irq        (irq)
+  );
+
+  string test_name;
+  string case_dir;
+  real core_period;
+  real core_quarter;
+  int failures;
+  int cycle;
+  int run_start_cycle;
+
+  // case files
+  logic [31:0] counts [7];
+  logic [31:0] counts_next [7];
+  logic [47:0] setup_writes [MAX_WRITES];
+  logic [47:0] middle_writes [MAX_WRITES];
+  logic [47:0] next_writes [MAX_WRITES];
+
+  bit beats_exact;
+  bit stalls_exact;
+
+  initial begin
+    core_clk = 1'b0;
+    core_late = 1'b0;
+    hclk = 1'b0;
+    hclk_late = 1'b0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ctrl_shadow = CTRL_RESET;
+    failures = 0;
+    cycle = 0;
+    run_start_cycle = 0;
+    beats_exact = 1;
+    stalls_exact = 1;
+  end
+
+  task automatic fail(input string text);
+    failures++;
+    if (failures <= 20)
+      $display("[core %0d] bench: %s", cycle, text);
+  endtask
+
+  always @(posedge core_late)
+    cycle++;
+
+  // clocks
+
+  task automatic run_core_clock();
+    #(0.37);
+    forever begin
+      core_clk = 1'b1;
+      #(core_quarter) core_late = 1'b0;
+      #(core_quarter) core_clk = 1'b0;
+      #(core_quarter) core_late = 1'b1;
+      #(core_quarter);
+    end
+  endtask
+
+  task automatic run_hclk();
+    #(1.913);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 4) hclk_late = 1'b0;
+      #(HCLK_PERIOD / 4) hclk = 1'b0;
+      #(HCLK_PERIOD / 4) hclk_late = 1'b1;
+      #(HCLK_PERIOD / 4);
+    end
+  endtask
+
+  // watchdog on beats, capture handshakes and bus transfers, and on the run's length
+  task automatic watchdog();
+    int last_progress;
+    int last_cycle;
+    last_progress = -1;
+    last_cycle = 0;
+    forever begin
+      int progress;
+      @(posedge core_late);
+      progress = trace.accepted + trace.pads_accepted + capture.handshakes + ahb.transfers;
+      if (cycle - run_start_cycle > RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total) begin
+        $display("[core %0d] bench: watchdog, run longer than %0d cycles (%0d of %0d beats accepted)",
+                 cycle, RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total, trace.accepted, trace.beat_total);
+        capture.report_missing();
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (progress != last_progress) begin
+        last_progress = progress;
+        last_cycle = cycle;
+      end else if (cycle - last_cycle > WATCHDOG_CYCLES) begin
+        $display("[core %0d] bench: watchdog, no beat, record or bus transfer for %0d cycles (%0d of %0d beats accepted)",
+                 cycle, WATCHDOG_CYCLES, trace.accepted, trace.beat_total);
+        capture.report_missing();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // case files
+
+  task automatic read_counts(input string dir, output logic [31:0] values [7]);
+    logic [31:0] loaded [7];
+    int file;
+    for (int i = 0; i < 7; i++)
+      values[i] = '0;
+    file = $fopen({dir, "/counts.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("no case in %s", dir));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 7; i++)
+      loaded[i] = '0;
+    $readmemh({dir, "/counts.hex"}, loaded, 0, 6);
+    for (int i = 0; i < 7; i++) begin
+      values[i] = loaded[i];
+      if ($isunknown(loaded[i])) begin
+        fail($sformatf("%s/counts.hex entry %0d unreadable", dir, i));
+        values[i] = '0;
+      end
+    end
+    if (values[0] == 0)
+      fail($sformatf("%s holds no beats", dir));
+    for (int i = 5; i < 7; i++)
+      if (values[i] > MAX_WRITES) begin
+        fail($sformatf("%s: %0d writes, the bench holds %0d", dir, values[i], MAX_WRITES));
+        values[i] = MAX_WRITES;
+      end
+  endtask
+
+  function automatic logic [31:0] ctrl_after(input logic [31:0] start, input logic [47:0] writes [MAX_WRITES],
+                                             input int count);
+    logic [31:0] value;
+    value = start;
+    for (int i = 0; i < count; i++)
+      if (writes[i][47:32] == ADDR_CTRL)
+        value = writes[i][31:0] & CTRL_MASK;
+    return value;
+  endfunction
+
+  // a change of lane enables in traffic lands on a beat the bench can't know
+  task automatic apply_writes(input logic [47:0] writes [MAX_WRITES], input int count, input bit in_traffic);
+    for (int i = 0; i < count; i++) begin
+      ahb.write(writes[i][47:32], writes[i][31:0]);
+      if (writes[i][47:32] == ADDR_CTRL) begin
+        if (in_traffic && writes[i][3:0] != ctrl_shadow[3:0])
+          beats_exact = 0;
+        ctrl_shadow = writes[i][31:0] & CTRL_MASK;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] swap_lanes_0_1(input logic [31:0] value);
+    logic [31:0] swapped;
+    swapped = value;
+    swapped[9:8] = value[11:10];
+    swapped[11:10] = value[9:8];
+    return swapped;
+  endfunction
+
+  task automatic wait_core(input int edges);
+    repeat (edges) @(posedge core_late);
+  endtask
+
+  task automatic wait_accepted(input int beats);
+    while (trace.accepted < beats && !trace.finished())
+      @(posedge core_late);
+  endtask
+
+  // all beats in, every record out, then a drain time for extra records
+  task automatic wait_for_end();
+    while (!trace.finished() || !capture.all_arrived())
+      @(posedge core_late);
+    wait_core(DRAIN_CYCLES);
+  endtask
+
+  // register checks
+
+  task automatic check_reset_values();
+    ahb.check(ADDR_ID, ID_VALUE, "ID");
+    ahb.check(ADDR_CTRL, CTRL_RESET, "CTRL reset value");
+  endtask
+
+  task automatic check_counters(input string what);
+    if (beats_exact)
+      for (int k = 0; k < 4; k++)
+        ahb.check(ADDR_BEATS + 16'(4 * k), trace.lane_beats[k], $sformatf("%s: BEATS %0d", what, k));
+    if (stalls_exact)
+      ahb.check(ADDR_STALLS, trace.stalls, $sformatf("%s: STALLS", what));
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_RECORDS + 16'(4 * k), capture.records_seen[k], $sformatf("%s: RECORDS %0d", what, k));
+  endtask
+
+  // status bits 3:0 and 7:4 from the records seen, 8 and 9 from the counters
+  task automatic check_status(output logic [31:0] status, output logic [31:0] releases);
+    logic [31:0] flushes;
+    logic [31:0] expected;
+    logic [31:0] enable;
+    int cycles;
+    ahb.read(ADDR_RELEASES, releases);
+    ahb.read(ADDR_FLUSHES, flushes);
+    ahb.read(ADDR_IRQ_STATUS, status);
+    ahb.read(ADDR_IRQ_ENABLE, enable);
+    expected = '0;
+    for (int k = 0; k < 4; k++) begin
+      expected[k] = capture.error_seen[k];
+      expected[4 + k] = capture.flagged_seen[k];
+    end
+    expected[8] = (releases != 0);
+    expected[9] = (flushes != 0);
+    if (status !== expected)
+      fail($sformatf("IRQ_STATUS %08h, expected %08h from the records seen, %0d releases and %0d flushes",
+                     status, expected, releases, flushes));
+    ahb.wait_irq(|(status & enable), 6, cycles);
+    if (cycles < 0)
+      fail($sformatf("irq not %b with IRQ_STATUS %08h and IRQ_ENABLE %08h", |(status & enable), status, enable));
+  endtask
+
+  task automatic end_checks(input string what);
+    logic [31:0] status;
+    logic [31:0] releases;
+    check_counters(what);
+    check_status(status, releases);
+  endtask
+
+  // registers with no traffic, before the case's own setup
+  task automatic check_registers_idle();
+    logic [31:0] data;
+
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    for (int k = 0; k < 4; k++) begin
+      ahb.check(ADDR_BEATS + 16'(4 * k), 32'h0, $sformatf("BEATS %0d reset value", k));
+      ahb.check(ADDR_RECORDS + 16'(4 * k), 32'h0, $sformatf("RECORDS %0d reset value", k));
+    end
+    ahb.check(ADDR_STALLS, 32'h0, "STALLS reset value");
+    ahb.check(ADDR_RELEASES, 32'h0, "RELEASES reset value");
+    ahb.check(ADDR_FLUSHES, 32'h0, "FLUSHES reset value");
+    ahb.check(ADDR_COUNT_CLEAR, 32'h0, "COUNT_CLEAR reads 0");
+    ahb.check(ADDR_MERGE_CLEAR, 32'h0, "MERGE_CLEAR reads 0");
+
+    // read and write
+    ahb.write(ADDR_CTRL, 32'hFFFF_FFFF);
+    ahb.check(ADDR_CTRL, CTRL_MASK, "CTRL unused bits");
+    ahb.write(ADDR_CTRL, 32'h0000_1B05);
+    ahb.check(ADDR_CTRL, 32'h0000_1B05, "CTRL written");
+    ahb.write(ADDR_CTRL, CTRL_RESET);
+    ahb.write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    ahb.check(ADDR_IRQ_ENABLE, IRQ_MASK, "IRQ_ENABLE unused bits");
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0000_0155);
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0000_0155, "IRQ_ENABLE written");
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+    if (irq !== 1'b0)
+      fail("irq high with no status bit set");
+
+    // read-only and write-one-to-clear
+    ahb.write(ADDR_ID, 32'h0);
+    ahb.check(ADDR_ID, ID_VALUE, "ID after a write");
+    ahb.write(ADDR_BEATS, 32'h1234);
+    ahb.check(ADDR_BEATS, 32'h0, "BEATS 0 after a write");
+    ahb.write(ADDR_RECORDS + 16'h8, 32'h1234);
+    ahb.check(ADDR_RECORDS + 16'h8, 32'h0, "RECORDS 2 after a write");
+    ahb.write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+
+    // unmapped addresses and sizes other than a word
+    ahb.expect_error(1'b0, 16'h0028, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b1, 16'h002C, 32'h1, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h0048, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b1, 16'h0048, 32'h1, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h0050, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h0FFC, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h2000, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b1, 16'h8004, 32'h1, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'hFFFC, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h0002, '0, 3'd2, "misaligned");
+    ahb.expect_error(1'b1, 16'h000D, 32'h3FF, 3'd2, "misaligned");
+    ahb.expect_error(1'b0, ADDR_ID, '0, 3'd0, "byte size");
+    ahb.expect_error(1'b0, ADDR_ID, '0, 3'd1, "halfword size");
+    ahb.expect_error(1'b0, ADDR_ID, '0, 3'd3, "doubleword size");
+    ahb.expect_error(1'b1, ADDR_IRQ_ENABLE, 32'h0000_00FF, 3'd0, "byte size");
+    ahb.expect_error(1'b1, ADDR_CTRL, 32'h0000_0000, 3'd1, "halfword size");
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after an ERROR write");
+    ahb.check(ADDR_CTRL, CTRL_RESET, "CTRL after an ERROR write");
+
+    // IDLE, BUSY and unselected transfers do nothing
+    ahb.empty_transfer(2'b00, 1'b1, 1'b1, ADDR_IRQ_ENABLE, 32'h0000_03FF);
+    ahb.empty_transfer(2'b01, 1'b1, 1'b1, ADDR_IRQ_ENABLE, 32'h0000_03FF);
+    ahb.empty_transfer(2'b10, 1'b0, 1'b1, ADDR_IRQ_ENABLE, 32'h0000_03FF);
+    ahb.empty_transfer(2'b00, 1'b1, 1'b0, ADDR_ID, 32'h0);
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after IDLE, BUSY and unselected writes");
+
+    // back-to-back transfers
+    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0000_02AA, ADDR_IRQ_ENABLE, data);
+    if (data !== 32'h0000_02AA)
+      fail($sformatf("pipelined read of IRQ_ENABLE gave %08h, expected 000002aa", data));
+    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0, ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("pipelined read of ID gave %08h", data));
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the pipelined write");
+  endtask
+
+  // Counters read in traffic lie between the bench's counts before and after
+  // the read, widened by what the pipelines hold: a beat is counted after the
+  // pins take it, and a record may be counted when the merge forms its beat.
+  task automatic check_counters_live();
+    for (int i = 0; i < 3; i++) begin
+      int earlier;
+      int later;
+      logic [31:0] value;
+      earlier = trace.lane_beats[i];
+      ahb.read(ADDR_BEATS + 16'(4 * i), value);
+      later = trace.lane_beats[i];
+      if (int'(value) > later || int'(value) + 8 < earlier)
+        fail($sformatf("BEATS %0d read %0d in traffic, bench counted %0d to %0d", i, value, earlier, later));
+      earlier = capture.records_seen[i];
+      ahb.read(ADDR_RECORDS + 16'(4 * i), value);
+      later = capture.records_seen[i];
+      if (int'(value) > later + 2 * capture.OUTPUT_DEPTH || int'(value) + 16 < earlier)
+        fail($sformatf("RECORDS %0d read %0d in traffic, bench counted %0d to %0d", i, value, earlier, later));
+    end
+  endtask
+
+  // registers after the traffic has drained
+  task automatic check_registers_end();
+    logic [31:0] status;
+    logic [31:0] releases;
+    int bit_index;
+    int cycles;
+
+    check_status(status, releases);
+
+    // irq from one status bit at a time
+    bit_index = -1;
+    for (int i = 0; i < 10; i++)
+      if (status[i] && bit_index < 0)
+        bit_index = i;
+    if (bit_index < 0) begin
+      fail("no interrupt status bit set by the case, irq untested");
+    end else begin
+      ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+      ahb.wait_irq(1'b0, 6, cycles);
+      if (cycles < 0)
+        fail("irq high with IRQ_ENABLE 0");
+      ahb.write(ADDR_IRQ_ENABLE, 32'h1 << bit_index);
+      ahb.wait_irq(1'b1, 6, cycles);
+      if (cycles < 0)
+        fail($sformatf("irq not high within 6 cycles of enabling status bit %0d", bit_index));
+      ahb.write(ADDR_IRQ_STATUS, 32'h0);
+      ahb.check(ADDR_IRQ_STATUS, status, "IRQ_STATUS after writing 0");
+      ahb.write(ADDR_IRQ_STATUS, ~(32'h1 << bit_index));
+      ahb.check(ADDR_IRQ_STATUS, status & (32'h1 << bit_index), "IRQ_STATUS after clearing all other bits");
+      if (irq !== 1'b1)
+        fail("irq fell when other status bits were cleared");
+      ahb.write(ADDR_IRQ_STATUS, 32'h1 << bit_index);
+      ahb.wait_irq(1'b0, 6, cycles);
+      if (cycles < 0)
+        fail($sformatf("irq not low within 6 cycles of clearing status bit %0d", bit_index));
+      ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing the last bit");
+      ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+    end
+
+    // counter clears
+    ahb.write(ADDR_COUNT_CLEAR, 32'h0);
+    ahb.check(ADDR_BEATS, trace.lane_beats[0], "BEATS 0 after writing 0 to COUNT_CLEAR");
+    ahb.write(ADDR_COUNT_CLEAR, 32'h1);
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_BEATS + 16'(4 * k), 32'h0, $sformatf("BEATS %0d after COUNT_CLEAR", k));
+    ahb.check(ADDR_STALLS, 32'h0, "STALLS after COUNT_CLEAR");
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_RECORDS + 16'(4 * k), capture.records_seen[k], $sformatf("RECORDS %0d after COUNT_CLEAR", k));
+    ahb.write(ADDR_MERGE_CLEAR, 32'h0);
+    ahb.check(ADDR_RECORDS, capture.records_seen[0], "RECORDS 0 after writing 0 to MERGE_CLEAR");
+    ahb.write(ADDR_MERGE_CLEAR, 32'h1);
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_RECORDS + 16'(4 * k), 32'h0, $sformatf("RECORDS %0d after MERGE_CLEAR", k));
+    ahb.check(ADDR_RELEASES, 32'h0, "RELEASES after MERGE_CLEAR");
+    ahb.check(ADDR_FLUSHES, 32'h0, "FLUSHES after MERGE_CLEAR");
+    ahb.check(ADDR_BEATS + 16'h4, 32'h0, "BEATS 1 after MERGE_CLEAR");
+
+    // vector entries: the low word is held until the high word is written
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] low_addr;
+      logic [31:0] first_low;
+      logic [31:0] first_high;
+      logic [31:0] second_low;
+      logic [31:0] second_high;
+      low_addr = ADDR_VECTORS + 16'(16'h400 * k + 8 * (37 * k + 5));
+      first_low = 32'h1357_0000 | k;
+      first_high = 32'h0000_2468 | (k << 16);
+      second_low = ~first_low;
+      second_high = ~first_high;
+      ahb.write(low_addr, first_low);
+      ahb.write(low_addr + 16'h4, first_high);
+      ahb.check(low_addr, first_low, $sformatf("vector entry of lane %0d, low word", k));
+      ahb.check(low_addr + 16'h4, first_high, $sformatf("vector entry of lane %0d, high word", k));
+      ahb.write(low_addr, second_low);
+      ahb.check(low_addr, first_low, $sformatf("vector entry of lane %0d, low word held", k));
+      ahb.write(low_addr + 16'h4, second_high);
+      ahb.check(low_addr, second_low, $sformatf("vector entry of lane %0d, new low word", k));
+      ahb.check(low_addr + 16'h4, second_high, $sformatf("vector entry of lane %0d, new high word", k));
+    end
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    wait_core(12);
+    @(negedge hclk_late);
+    #(0.4);
+    hresetn = 1'b1;
+    wait_core(4);
+    @(negedge core_late);
+    #(0.1);
+    core_rst_n = 1'b1;
+    wait_core(6);
+    repeat (4) @(posedge hclk_late);
+  endtask
+
+  // a time between two core edges, clear of both
+  task automatic between_core_edges();
+    @(negedge core_late);
+    #(core_quarter / 2);
+  endtask
+
+  task automatic between_hclk_edges();
+    @(negedge hclk_late);
+    #(0.6);
+  endtask
+
+  function automatic bit written(input logic [47:0] writes [MAX_WRITES], input int count, input logic [15:0] addr);
+    for (int i = 0; i < count; i++)
+      if (writes[i][47:32] == addr)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_resets();
+    string dir_a;
+    string dir_b;
+    int counts_a [4];
+    int counts_b [4];
+    logic [15:0] spare;
+    logic [31:0] ctrl_b;
+
+    dir_a = "tests/cases/resets/a";
+    dir_b = "tests/cases/resets/b";
+    read_counts(dir_a, counts);
+    read_counts(dir_b, counts_next);
+    if (counts[5] > 0)
+      $readmemh({dir_a, "/config.hex"}, setup_writes, 0, counts[5] - 1);
+    if (counts_next[5] > 0)
+      $readmemh({dir_b, "/config.hex"}, next_writes, 0, counts_next[5] - 1);
+    for (int k = 0; k < 4; k++) begin
+      counts_a[k] = counts[1 + k];
+      counts_b[k] = counts_next[1 + k];
+    end
+
+    // a vector entry of lane 3 that neither phase configures
+    spare = '0;
+    for (int i = 127; i >= 0; i--) begin
+      logic [15:0] addr;
+      addr = ADDR_VECTORS + 16'h0C00 + 16'(8 * i);
+      if (!written(setup_writes, counts[5], addr) && !written(setup_writes, counts[5], addr + 16'h4) &&
+          !written(next_writes, counts_next[5], addr) && !written(next_writes, counts_next[5], addr + 16'h4)) begin
+        spare = addr;
+        break;
+      end
+    end
+
+    check_reset_values();
+    apply_writes(setup_writes, counts[5], 1'b0);
+    ahb.write(spare, 32'hA5A5_0001);
+    ahb.write(spare + 16'h4, 32'h0000_5A5A);
+    trace.load(dir_a, counts[0]);
+    capture.load(dir_a, counts[0], counts_a, ctrl_shadow, ctrl_shadow);
+    trace.start(1'b1);
+    capture.pressure = 1;
+    wait_accepted(counts[0] / 2);
+
+    // core reset alone, in mid-traffic; from then on a pad beat is offered
+    between_core_edges();
+    core_rst_n = 1'b0;
+    trace.offer_pad = 1;
+    wait_core(3);
+    ctrl_shadow = CTRL_RESET;
+
+    // accesses that start once the bus side has seen the reset
+    repeat (2) @(posedge hclk);
+    ahb.expect_error(1'b1, ADDR_IRQ_ENABLE, IRQ_MASK, 3'd2, "in core reset");
+    ahb.expect_error(1'b1, spare, 32'hFFFF_FFFF, 3'd2, "in core reset");
+    ahb.expect_error(1'b1, spare + 16'h4, 32'hFFFF_FFFF, 3'd2, "in core reset");
+    ahb.expect_error(1'b0, ADDR_ID, '0, 3'd2, "in core reset");
+    ahb.expect_error(1'b0, ADDR_CTRL, '0, 3'd2, "in core reset");
+    ctrl_b = ctrl_after(CTRL_RESET, next_writes, counts_next[5]);
+    trace.load(dir_b, counts_next[0]);
+    capture.load(dir_b, counts_next[0], counts_b, ctrl_b, ctrl_b);
+    wait_core(20);
+    between_core_edges();
+    core_rst_n = 1'b1;
+
+    // first access served: address phase at the fourth hclk edge after the release
+    repeat (3) @(posedge hclk);
+    ahb.check(ADDR_CTRL, CTRL_RESET, "CTRL in the first cycle after core reset");
+    ahb.check(spare, 32'hA5A5_0001, "vector entry after core reset, low word");
+    ahb.check(spare + 16'h4, 32'h0000_5A5A, "vector entry after core reset, high word");
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
+    while (trace.offer_pad)
+      @(posedge core_late);
+
+    apply_writes(next_writes, counts_next[5], 1'b0);
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0000_0155);
+    trace.start(1'b1);
+    wait_accepted(counts_next[0] / 3);
+
+    // hresetn alone, in mid-traffic
+    between_hclk_edges();
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk_late);
+    between_hclk_edges();
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk_late);
+    ahb.check(ADDR_CTRL, ctrl_shadow, "CTRL in the first cycle after hresetn");
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0000_0155, "IRQ_ENABLE after hresetn");
+
+    wait_for_end();
+    stalls_exact = 0;
+    end_checks("resets");
+  endtask
+
+  task automatic run_case();
+    int lane_counts [4];
+    logic [31:0] ctrl_start;
+    logic [31:0] ctrl_end;
+    bit throughput;
+
+    case_dir = {"tests/cases/", test_name};
+    read_counts(case_dir, counts);
+    if (counts[5] > 0)
+      $readmemh({case_dir, "/config.hex"}, setup_writes, 0, counts[5] - 1);
+    if (counts[6] > 0)
+      $readmemh({case_dir, "/config_mid.hex"}, middle_writes, 0, counts[6] - 1);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = counts[1 + k];
+    throughput = (test_name == "workload" || test_name == "returns" || test_name == "idle");
+
+    check_reset_values();
+    if (test_name == "registers")
+      check_registers_idle();
+    apply_writes(setup_writes, counts[5], 1'b0);
+
+    ctrl_start = ctrl_shadow;
+    ctrl_end = ctrl_after(ctrl_start, middle_writes, counts[6]);
+    if (test_name == "slotmap" && counts[6] == 0)
+      ctrl_end = swap_lanes_0_1(ctrl_start);
+    trace.load(case_dir, counts[0]);
+    capture.load(case_dir, counts[0], lane_counts, ctrl_start, ctrl_end);
+    if (!capture.order_enabled)
+      $display("note: lane time steps back in this case, so merge order is not checked");
+
+    trace.start(!throughput);
+    capture.pressure = !throughput;
+
+    // Hold the output closed until the records on both sides of a backward
+    // time step are all in the merge FIFOs, so that only a release can end
+    // the deadlock.
+    if (test_name == "restart")
+      capture.closed_until = counts[0] / 4;
+
+    // traffic
+    if (test_name == "slotmap" && counts[6] == 0) begin
+      wait_accepted(counts[0] / 3);
+      ahb.write(ADDR_CTRL, ctrl_end);
+      ctrl_shadow = ctrl_end;
+    end else if (counts[6] > 0) begin
+      wait_accepted(counts[0] / 8);
+      apply_writes(middle_writes, counts[6], 1'b1);
+    end
+    if (test_name == "registers") begin
+      wait_accepted(counts[0] / 4);
+      check_counters_live();
+    end
+
+    wait_for_end();
+
+    // results
+    if (throughput) begin
+      int rate;
+      rate = trace.window_rate();
+      if (test_name == "workload") begin
+        $display("FIGURE lane_beats_per_kcycle %0d", rate);
+        $display("FIGURE measure_start_ns %0d", int'(trace.window_start_time));
+        $display("FIGURE measure_end_ns %0d", int'(trace.window_end_time));
+      end else begin
+        $display("lane beats per 1000 cycles %0d over %0d cycles, %0d stalls",
+                 rate, trace.window_end_cycle - trace.window_start_cycle,
+                 trace.window_end_stalls - trace.window_start_stalls);
+        if (rate < 1000)
+          fail($sformatf("%0d beats per 1000 cycles in the measurement window, expected 1000", rate));
+      end
+    end
+
+    if (test_name == "registers") begin
+      check_counters("registers");
+      check_registers_end();
+    end else begin
+      logic [31:0] status;
+      logic [31:0] releases;
+      check_counters(test_name);
+      check_status(status, releases);
+      if (test_name == "restart") begin
+        if (releases == 0)
+          fail("RELEASES is 0 after the restart case");
+        if (!status[8])
+          fail("IRQ_STATUS bit 8 not set after the restart case");
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = failures + trace.failures + capture.failures + ahb.failures;
+    $display("test %s: %0d beats, records %0d %0d %0d %0d, %0d order checks, longest bus wait %0d hclk cycles",
+             test_name, trace.accepted, capture.records_seen[0], capture.records_seen[1],
+             capture.records_seen[2], capture.records_seen[3], capture.order_checks, ahb.longest_wait);
+    $display("FIGURE cycles %0d", cycle - run_start_cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d check failures", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    core_quarter = $floor(core_period * 250.0 + 0.5) / 1000.0;
+    fork
+      run_core_clock();
+      run_hclk();
+      watchdog();
+    join_none
+
+    power_on_reset();
+    run_start_cycle = cycle;
+    if (test_name == "resets")
+      run_resets();
+    else
+      run_case();
+    finish_run();
+  end
+
+endmodule
