@@ -91,7 +91,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tdu_lane",
+    "tdu_merge"
   ],
   "platform": "asap7",
   "flow": {

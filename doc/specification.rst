@@ -25,9 +25,12 @@ merge    ``tdu_merge`` 1       18,000                  8
 ======== ============ ======== ======================= ===============
 
 The number of contexts per lane, ``NUM_CONTEXTS`` in the package
-``tdu_pkg``, sets the size of the lane. It is 16 and may lie between 8 and
-32. It is a package parameter and is never overridden per instance, so the
-four lanes are one hardened block.
+``tdu_pkg``, sets the size of the lane. It may lie between 8 and 32 and is
+32, the value that brings the synthesized lane nearest its planned 24,000
+cells (16 contexts gave 16,627 cells). It is a package parameter and is
+never overridden per instance, so the four lanes are one hardened block.
+With 32 contexts each context's return stack holds 8 entries, and the stack
+recurrence selects the top of stack among 32 contexts.
 
 Trace stream
 ------------
@@ -152,7 +155,7 @@ Return stack
 ------------
 
 Each context has a ring of ``STACK_DEPTH`` = 256 / ``NUM_CONTEXTS`` entries
-(16 at the planned size) with a top index and a count from 0 to
+(8 with 32 contexts) with a top index and a count from 0 to
 ``STACK_DEPTH``. A push advances the top index, writes the entry and
 increments the count unless it is already full. A push onto a full stack
 overwrites the oldest entry and sets the wrap flag of the call record. A pop

@@ -1,7 +1,7 @@
 package tdu_pkg;
 
   // sizing
-  localparam int NUM_CONTEXTS = 16;
+  localparam int NUM_CONTEXTS = 32;
   localparam int CONTEXT_BITS = $clog2(NUM_CONTEXTS);
   localparam int STACK_DEPTH = 256 / NUM_CONTEXTS;
   localparam int STACK_BITS = $clog2(STACK_DEPTH);
