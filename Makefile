@@ -10,6 +10,11 @@ FLOW_SHARED = flow/common.mk $(addprefix flow/scripts/,tracks.tcl scan_swap.tcl 
 FLOW_FILES_tdu_lane = $(addprefix flow/scripts/,lane_macros.tcl lane_pins.tcl pdn_partition.tcl)
 FLOW_FILES_tdu_merge = $(addprefix flow/scripts/,merge_macros.tcl merge_pins.tcl pdn_partition.tcl)
 FLOW_FILES_tdu_top = $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl pdn_top.tcl)
+PARTITION_FILES = flow/partition.mk $(addprefix flow/scripts/,layer_rc.tcl sram_gates_off.tcl cts_partition.tcl scan_reorder.tcl)
+FLOW_FILES_tdu_lane += flow/scripts/reserve_m6.tcl
+FLOW_FILES_tdu_merge += flow/scripts/reserve_m6.tcl
+BACK_FILES_tdu_lane = $(PARTITION_FILES)
+BACK_FILES_tdu_merge = $(PARTITION_FILES)
 
 MACROS_tdu_lane = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 MACROS_tdu_merge = fakeregfile_128x64
@@ -40,6 +45,10 @@ floorplan-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan) ;
 globalplace-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan 3_3_place_gp) ;
 place-%: $$(call stage_defs,$$($$*),1_synth 2_floorplan 3_3_place_gp 3_place) ;
 report-%: build/$$($$*)/reports/3_place_timing.txt ;
+cts-%: $$(call stage_defs,$$($$*),4_cts) ;
+grt-%: $$(call stage_defs,$$($$*),4_cts 5_1_grt) ;
+route-%: $$(call stage_defs,$$($$*),4_cts 5_1_grt 5_2_route 5_route) ;
+final-%: $$(call stage_defs,$$($$*),4_cts 5_1_grt 5_2_route 5_route 6_final) build/$$($$*)/6_final.gds ;
 clean-%:
 	rm -rf build/$($*)
 
@@ -71,6 +80,28 @@ build/%/3_3_place_gp.odb: build/%/2_floorplan.odb
 
 build/%/3_place.odb: build/%/3_3_place_gp.odb
 	$(call flow,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, routing and finishing, each stage kept as a database and a DEF
+build/%/4_cts.odb: build/%/3_place.odb $$(BACK_FILES_$$*)
+	$(call flow,$*) do-cts
+
+build/%/5_1_grt.odb: build/%/4_cts.odb
+	$(call flow,$*) do-5_1_grt
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb
+	$(call flow,$*) do-5_2_route
+
+build/%/5_route.odb: build/%/5_2_route.odb
+	$(call flow,$*) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the final report writes the DEF itself, without the routing obstructions, and the netlist and parasitics
+build/%/6_final.odb: build/%/5_route.odb
+	$(call flow,$*) do-finish
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
+
+build/%/6_final.gds: build/%/6_final.odb
+	$(call flow,$*) do-gds
 
 # a DEF beside every database
 build/%.def: build/%.odb
@@ -130,3 +161,5 @@ build/pictures/%.png: build/%/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	LEF_FILES="$(PICTURE_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef) $(call block_views,$*,.lef)" \
 	openroad -no_init -no_splash -exit scripts/picture.tcl > $(@D)/$*.log 2>&1
+
+include flow/tdu_top/top.mk

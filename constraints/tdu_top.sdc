@@ -22,6 +22,18 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
   set_case_analysis $test_level [get_ports scan_en]
 }
 
+# resets while shifting
+# the tester holds both resets released while it shifts. With test_mode high the reset
+# synchronizers are bypassed, so the pins would otherwise be timed as data into both clock domains.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {core_rst_n hresetn}]
+}
+
+# constant outputs of the partitions
+# the merge ties m_axis_tlast high, since every beat is a last beat, and its timing view has no arc
+# for a constant; the capture registers that hold it would otherwise be unconstrained endpoints
+set_case_analysis 1 [get_pins u_merge/m_axis_tlast]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

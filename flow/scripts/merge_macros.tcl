@@ -1,8 +1,6 @@
 source [file dirname [info script]]/macros.tcl
 
 lassign [core_box] core_left core_bottom core_right core_top
-set site 0.054
-set row 0.27
 
 # a lane's FIFO is two macros, found by the lane's instance; each column holds two FIFOs
 # with a gap at mid-height, where the buses reach the edge pins
@@ -17,24 +15,20 @@ proc fifo_of {lane} {
 }
 lassign [macro_size [lindex [fifo_of 0] 0]] width height
 
-# stacked macros stand one row pitch apart, so each sits on the row grid
-set step [expr {[snap_up [expr {$core_bottom + $height}] $core_bottom $row] - $core_bottom}]
-set south $core_bottom
-set north [snap_down [expr {$core_top - $height - $step}] $core_bottom $row]
-set east [snap_down [expr {$core_right - $width}] $core_left $site]
+# each FIFO's two macros stand on each other, the south FIFO up from the core's bottom, the north
+# one down from its top; the macro height is a whole number of M4 pitches, so both stay on the tracks
+proc column {south_lane north_lane x orientation x_direction} {
+  global core_bottom core_top height
+  lassign [fifo_of $south_lane] first second
+  lassign [place_on_tracks $first $x $core_bottom $orientation $x_direction] x y
+  place_on_tracks $second $x [expr {$y + $height}] $orientation
+  lassign [fifo_of $north_lane] first second
+  lassign [place_on_tracks $second $x [expr {$core_top - $height}] $orientation 1 -1] x y
+  place_on_tracks $first $x [expr {$y - $height}] $orientation 1 -1
+}
 
 # lanes 0 and 1 on the west edge, mirrored so that the pins face east into the merge
-lassign [fifo_of 0] first second
-place_fixed $first $core_left $south MY
-place_fixed $second $core_left [expr {$south + $step}] MY
-lassign [fifo_of 1] first second
-place_fixed $first $core_left $north MY
-place_fixed $second $core_left [expr {$north + $step}] MY
+column 0 1 $core_left MY 1
 
 # lanes 2 and 3 on the east edge, pins facing west
-lassign [fifo_of 2] first second
-place_fixed $first $east $south R0
-place_fixed $second $east [expr {$south + $step}] R0
-lassign [fifo_of 3] first second
-place_fixed $first $east $north R0
-place_fixed $second $east [expr {$north + $step}] R0
+column 2 3 [expr {$core_right - $width}] R0 -1

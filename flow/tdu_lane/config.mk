@@ -1,18 +1,22 @@
 export DESIGN_NAME = tdu_lane
 export MACROS = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_SCRIPTS)/../partition.mk
 
 # floorplan
-# core of 360 rows by 1800 sites, two rows of margin
-export DIE_AREA = 0 0 98.28 98.28
-export CORE_AREA = 0.54 0.54 97.74 97.74
+# core of 412 rows by 2124 sites, two rows of margin; the outline is derived in the run records
+export DIE_AREA = 0 0 115.776 112.32
+export CORE_AREA = 0.54 0.54 115.236 111.78
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# rows keep 4 um from the macros' sides, where some 200 pins each escape on M2 and M4
+export MACRO_ROWS_HALO_X = 4
 
 # scan
 export SCAN_CHAINS = core_clk {0 1}
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY = 0.50

@@ -1,6 +1,7 @@
 export DESIGN_NAME = tdu_merge
 export MACROS = fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_SCRIPTS)/../partition.mk
 
 # floorplan
 # core of 555 rows by 1660 sites: four FIFO macros and a 15 um gap in each column, two rows of margin;

@@ -1,25 +1,30 @@
 export DESIGN_NAME = tdu_top
 export MACROS = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
-VIEWS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build)
+TOP_BUILD := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/tdu_top)
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# the hardened partitions, by their views
-export BLOCKS_VIEWS = $(foreach block,tdu_lane tdu_merge,$(VIEWS)/$(block)/views/$(block))
+# the hardened partitions, by the copy of their views that the top was started from
+export BLOCKS_VIEWS = $(foreach block,tdu_lane tdu_merge,$(TOP_BUILD)/blocks/$(block))
 export ADDITIONAL_LEFS += $(addsuffix .lef,$(BLOCKS_VIEWS))
 export SLOW_LIB_FILES += $(addsuffix _slow.lib,$(BLOCKS_VIEWS))
 export FAST_LIB_FILES += $(addsuffix _fast.lib,$(BLOCKS_VIEWS))
 export TYPICAL_LIB_FILES += $(addsuffix _typical.lib,$(BLOCKS_VIEWS))
 
 # floorplan
-# lanes in the corners, the merge at the centre, channels of at most 12 um and middle regions of
-# at least 20 um; the partitions' origins lie where sites, rows and the M4 to M7 tracks meet,
-# every 1.728 um in x and 8.64 um in y, which makes the middle regions 22.68 um high
-export DIE_AREA = 0 0 309.096 219.24
-export CORE_AREA = 0 0 309.096 219.24
+# the outline follows from the partitions' sizes, channels of at most 12 um beside the merge and
+# middle regions of at least 20 um between the lane rows
 export CHANNEL_WIDTH = 12
 export MIDDLE_HEIGHT = 20
+ifneq ($(wildcard $(TOP_BUILD)/blocks/tdu_lane.lef),)
+export DIE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_plan.tcl $(TOP_BUILD)/blocks/tdu_lane.lef \
+	$(TOP_BUILD)/blocks/tdu_merge.lef $(CHANNEL_WIDTH) $(MIDDLE_HEIGHT))
+export CORE_AREA := $(DIE_AREA)
+endif
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+# the middle regions are 26 um high, so the placer's default halo of 10 um round each partition
+# would leave them 6 um and push the trace and capture stages out over the die
+export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # scan: chains 0 to 7 continue after the partitions' chains, chain 8 holds the hclk flops;
@@ -32,3 +37,27 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4 M6
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.55
+
+# clock tree
+# the H-tree is built by hand up to its taps; the tree builder then grows the top's local trees
+# from the taps, and the budgets are read again once the tree stands
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/htree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints/tdu_top.sdc)
+export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
+export HTREE_REPORT = $(TOP_BUILD)/reports/htree_build.txt
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+# signal wires up to M7, the H-tree's trunks on M6 and M7, M8 and M9 for the grid alone
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_CLK_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
+
+# final report
+# M8 and M9 carry no resistance in the platform, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl
+export GDS_ALLOW_EMPTY = fake.*
