@@ -270,7 +270,10 @@ Throughput
 
 A lane accepts one slot per cycle as long as each slot starts at most two
 packets other than pads and syncs and gives at most two records. A packet
-counts in the slot where it starts. An
+counts in the slot where it starts. The merge passes at most four records a
+cycle for all four lanes together, so the lanes keep this rate only while
+their streams give no more than four records a cycle on average over the
+depth of the windows and FIFOs. An
 atom packet of n atoms gives n records, so longer atom runs take more cycles.
 Call, return and exception packets are eight bytes long, so at most one stack
 or vector operation starts per slot on average. Back-to-back returns in one
@@ -315,7 +318,8 @@ lane, a queue of the times of the timestamp records in that lane's FIFO
 (``MERGE_TIME_QUEUE`` = 16 entries) and the newest timestamp time that the
 lane has sent. A lane holds a timestamp older than time t when:
 
-- its FIFO holds a timestamp record with a time below t, or
+- the oldest timestamp record in its FIFO, the first in its lane's order,
+  has a time below t, or
 - its FIFO holds no timestamp record, ``rec_hold`` is high, and the newest
   timestamp time that the lane has sent is below t.
 
@@ -347,7 +351,9 @@ such cycles it pulses ``rec_flush`` to every lane whose ``rec_hold`` is high,
 which commits their speculative records (see Speculation window). After
 ``RELEASE_CYCLES`` = 32 such cycles the head record of the lowest-numbered
 non-empty FIFO leaves regardless of order. The count restarts whenever a
-record leaves. A flush that reaches several lanes counts once, and a
+record leaves. While time rises on every lane, the oldest timestamp in a
+FIFO is also its lowest, so the rule orders all of them. After a backward
+step of time the order of the records around the step is not defined. A flush that reaches several lanes counts once, and a
 release waits for the head of the lowest-numbered lane to be loaded. The
 release ends the deadlock that a backward step of trace
 time can cause, for example when the traced chip restarts and its time begins
