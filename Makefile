@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/verification.mk
 
 RTL_PACKAGES = rtl/tdu_pkg.sv $(filter-out rtl/tdu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -29,7 +30,7 @@ lane = tdu_lane
 merge = tdu_merge
 top = tdu_top
 
-.PHONY: all top ci early-merge early-top pictures
+.PHONY: all top ci early-merge early-top pictures routed-pictures
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -112,6 +113,27 @@ build/%/reports/3_place_timing.txt: build/%/3_place.odb scripts/report_placed.tc
 	$(call flow,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_place_report \
 	STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/$*.sdc REPORT_FILE=$(CURDIR)/$@
 
+# routed timing in each mode at the slow and fast corners, one session each, on the extracted parasitics
+REPORT_CORNERS = slow fast
+build/%/reports/6_final_timing.txt: build/%/6_final.odb build/%/6_final.spef scripts/report_final.tcl
+	rm -f $@
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(REPORT_CORNERS),$(call flow,$*) run \
+	RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_final_timing_$(mode)_$(corner) \
+	STAGE_ODB=$(CURDIR)/$< SPEF_FILE=$(CURDIR)/build/$*/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/$*.sdc \
+	REPORT_MODE=$(mode) REPORT_CORNER=$(corner) REPORT_FILE=$(CURDIR)/$@ && )) true
+
+final-report-%: build/$$($$*)/reports/6_final_timing.txt ;
+
+# own checks on a routed partition: hold buffer and SLVT shares, utilization beside the sign-off
+# figure, and the ports' edges with a global route free of overflow; each runs, then all are judged
+OWN_CHECKS = hold_share slvt_share utilization
+own_check = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_$(2).tcl RUN_LOG_NAME_STEM=check_$(2) \
+	STAGE_ODB=$(CURDIR)/build/$(1)/$(3).odb SIGNOFF_REPORT=$(CURDIR)/build/signoff/$(1)/report.json
+
+owncheck-%: build/$$($$*)/6_final.odb build/$$($$*)/5_1_grt.odb
+	failed=0; $(foreach check,$(OWN_CHECKS),$(call own_check,$($*),$(check),6_final) || failed=1; ) \
+	$(call own_check,$($*),pins_overflow,5_1_grt) || failed=1; test $$failed = 0
+
 # checks on a placed level: the constraints in every mode, then the floorplan, scan and supply targets
 CHECK_MODES = func shift
 check_constraints = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl \
@@ -141,12 +163,17 @@ early-merge: build/tdu_merge/3_3_place_gp.def
 early-top: build/tdu_top/1_2_yosys.v
 	signoff run signoff/tdu_top.toml --early $<
 
-# a partition's views for the top, from its latest stage
-VIEW_STAGE ?= 3_place
-build/%/views/written: build/%/$(VIEW_STAGE).odb flow/scripts/write_views.tcl constraints/%.sdc
+# a partition's views for the top from its routed stage: the abstract, Liberty at each corner in a
+# session of its own, the netlist, the parasitics and the layout
+VIEW_STAGE ?= 6_final
+build/%/views/written: build/%/$(VIEW_STAGE).odb build/%/6_final.gds flow/scripts/write_views.tcl constraints/%.sdc
 	$(foreach corner,slow typical fast,$(call flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	RUN_LOG_NAME_STEM=views_$(corner) STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/$*.sdc \
-	VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(@D) && ) touch $@
+	SPEF_FILE=$(CURDIR)/build/$*/6_final.spef VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(@D) && ) true
+	cp build/$*/6_final.v $(@D)/$*.v
+	cp build/$*/6_final.spef $(@D)/$*.spef
+	cp build/$*/6_final.gds $(@D)/$*.gds
+	touch $@
 
 views-%: build/$$($$*)/views/written ;
 
@@ -155,6 +182,14 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 pictures: build/pictures/tdu_lane.png build/pictures/tdu_merge.png $(if $(wildcard build/tdu_top/3_place.def),build/pictures/tdu_top.png)
+
+routed-pictures: build/pictures/tdu_lane_routed.png build/pictures/tdu_merge_routed.png
+
+build/pictures/%_routed.png: build/%/6_final.def scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	LEF_FILES="$(PICTURE_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	openroad -no_init -no_splash -exit scripts/picture.tcl > $(@D)/$*_routed.log 2>&1
 
 build/pictures/%.png: build/%/3_place.def scripts/picture.tcl
 	mkdir -p $(@D)
