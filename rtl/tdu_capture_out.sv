@@ -51,9 +51,10 @@ module tdu_capture_out (
   end
 
   // cap_tready arrives late in the cycle, so it reaches the payload registers only through their clock gates
+  // the gate also opens in reset, so that tkeep and tlast reset with the valid
   tdu_clock_gate u_out_gate (
     .clk(core_clk),
-    .enable(out_load),
+    .enable(out_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
@@ -66,7 +67,15 @@ module tdu_capture_out (
   );
 
   always_ff @(posedge out_clk) begin
-    out_payload <= skid_valid ? skid_payload : {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+    out_payload[255:0] <= skid_valid ? skid_payload[255:0] : m_axis_tdata;
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_payload[PAYLOAD_BITS-1:256] <= '0;
+    end else begin
+      out_payload[PAYLOAD_BITS-1:256] <= skid_valid ? skid_payload[PAYLOAD_BITS-1:256] : {m_axis_tlast, m_axis_tkeep};
+    end
   end
 
   always_ff @(posedge skid_clk) begin
