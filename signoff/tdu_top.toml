@@ -1,6 +1,11 @@
 include = "signoff/tdu_top.limits.toml"
 design = "design.json"
 
+# the partitions' views, as their own runs write them; -D points a trial at other copies
+[vars]
+lane_views = "build/tdu_lane/views"
+merge_views = "build/tdu_merge/views"
+
 [files]
 synth = "build/tdu_top/1_2_yosys.v"
 def = "build/tdu_top/6_final.def"
@@ -14,18 +19,18 @@ sdc = ["constraints/tdu_top.sdc"]
 name = "shift"
 sdc = ["constraints/tdu_top.sdc"]
 
-# hardened partitions, by the views that their own runs write
+# hardened partitions
 [[macro]]
 name = "tdu_lane"
-lef = "build/tdu_lane/views/tdu_lane.lef"
-gds = "build/tdu_lane/views/tdu_lane.gds"
-lib = { slow = "build/tdu_lane/views/tdu_lane_slow.lib", typical = "build/tdu_lane/views/tdu_lane_typical.lib", fast = "build/tdu_lane/views/tdu_lane_fast.lib" }
+lef = "$lane_views/tdu_lane.lef"
+gds = "$lane_views/tdu_lane.gds"
+lib = { slow = "$lane_views/tdu_lane_slow.lib", typical = "$lane_views/tdu_lane_typical.lib", fast = "$lane_views/tdu_lane_fast.lib" }
 
 [[macro]]
 name = "tdu_merge"
-lef = "build/tdu_merge/views/tdu_merge.lef"
-gds = "build/tdu_merge/views/tdu_merge.gds"
-lib = { slow = "build/tdu_merge/views/tdu_merge_slow.lib", typical = "build/tdu_merge/views/tdu_merge_typical.lib", fast = "build/tdu_merge/views/tdu_merge_fast.lib" }
+lef = "$merge_views/tdu_merge.lef"
+gds = "$merge_views/tdu_merge.gds"
+lib = { slow = "$merge_views/tdu_merge_slow.lib", typical = "$merge_views/tdu_merge_typical.lib", fast = "$merge_views/tdu_merge_fast.lib" }
 
 # memories inside the partitions, simulated from their models
 [[macro]]
@@ -75,9 +80,3 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside pins, asynchronous to both clocks; asserted at once and released through u_core_reset_sync, u_core_reset_hclk_sync and u_ahb_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so the tester drives the resets directly and holds them steady while it shifts"

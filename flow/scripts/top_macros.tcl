@@ -36,3 +36,11 @@ foreach channel {west_channel east_channel} {
   $blockage setSoft
   puts [format "%s %.3f to %.3f, %.3f um" $channel $left $right [expr {$right - $left}]]
 }
+
+# rows along the die's south and north edges go, so that no rail of the grid hangs over the die's edge
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [ord::microns_to_dbu $die_bottom] || [$box yMax] >= [ord::microns_to_dbu $die_top]} {
+    odb::dbRow_destroy $row
+  }
+}

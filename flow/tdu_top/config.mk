@@ -9,6 +9,7 @@ export ADDITIONAL_LEFS += $(addsuffix .lef,$(BLOCKS_VIEWS))
 export SLOW_LIB_FILES += $(addsuffix _slow.lib,$(BLOCKS_VIEWS))
 export FAST_LIB_FILES += $(addsuffix _fast.lib,$(BLOCKS_VIEWS))
 export TYPICAL_LIB_FILES += $(addsuffix _typical.lib,$(BLOCKS_VIEWS))
+export ADDITIONAL_GDS = $(addsuffix .gds,$(BLOCKS_VIEWS))
 
 # floorplan
 # the outline follows from the partitions' sizes, channels of at most 12 um beside the merge and
@@ -47,6 +48,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints/tdu_top.sdc)
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export HTREE_REPORT = $(TOP_BUILD)/reports/htree_build.txt
+# the partitions clock their SRAMs on an early branch, about 40 ps ahead of their registers
+export HTREE_SRAM_LEAD = 40
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
