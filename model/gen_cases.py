@@ -427,9 +427,47 @@ def case_specfull(protocol):
     stream.ret()
     stream.ret()
     stream.commit()
+
+    # Committed records ahead of a full window of speculative ones leave as
+    # it fills, so the last write of a pair at times waits alone for space.
+    for committed in (233, 241, 249):
+        stream.align()
+        fill_speculative(stream, committed)
+        stream.commit()
+        fill_speculative(stream, window)
+        stream.commit()
     streams.append(stream)
 
     return dict(streams=streams)
+
+
+def context_sweep(stream, generator):
+    # Every context gets its own upper address bits and two stack entries.
+    # Rounds of short branches, and of branches, calls and returns, then
+    # visit the contexts in random order, so each record shows whether its
+    # context's last address and stack survived the work of the others.
+    decoder = stream.decoder
+    contexts = list(range(stream.protocol.contexts))
+    generator.shuffle(contexts)
+    for number in contexts:
+        stream.context(number)
+        stream.branch(((number + 1) << 40) | (generator.randrange(1 << 20) << 2), 6)
+        stream.call()
+        stream.call()
+    stream.commit()
+    for mixed in (False, True, False, True, False):
+        generator.shuffle(contexts)
+        for number in contexts:
+            stream.context(number)
+            draw = generator.random() if mixed else 0.0
+            if draw < 0.4:
+                last = decoder.last[number]
+                stream.branch((last & ~0xFF) | (generator.randrange(64) << 2), 1)
+            elif draw < 0.8 and decoder.count[number] > 0:
+                stream.ret()
+            else:
+                stream.call()
+    stream.commit()
 
 
 def case_cancel(protocol):
@@ -543,6 +581,8 @@ def case_cancel(protocol):
     stream.commit()
     streams.append(stream)
 
+    for lane, stream in enumerate(streams):
+        context_sweep(stream, random.Random(6100 + lane))
     return dict(streams=streams)
 
 
@@ -562,60 +602,110 @@ def case_idle(protocol):
     return dict(streams=streams)
 
 
+def pad_to(stream, beat):
+    stream.align()
+    assert stream.beat <= beat, "phase longer than planned"
+    stream.pads(8 * (beat - stream.beat))
+
+
 def case_restart(protocol):
-    streams = []
+    # Each episode drains first and then closes the capture output. The slot
+    # before the close holds two packets that end in it, which must drain
+    # with the trace stopped after it. Filler records from the other pair of
+    # lanes fill the four beats of output registers, so that the branch and
+    # the backward step of each stepped lane are all in the merge FIFOs when
+    # the output opens.
     episodes = [
-        [1000, 5, 6, 7, None],
-        [2000, 20, 21, 22, None],
+        dict(lanes=(0, 1), rising=1000, steps=(5, 6), releases=1),
+        dict(lanes=(2, 3), rising=2000, steps=(21, 20), releases=2),
     ]
+    streams = []
     for lane in range(4):
-        generator = random.Random(8000 + lane)
         stream = Stream(protocol, seed=8100 + lane)
         stream.sync(bytes(lane))
         stream.commit()
-        rising = 990
-        for episode in episodes:
-            if lane < 3:
-                stream.timestamp(episode[0])
-                stream.commit()
-                for _ in range(3):
-                    stream.branch(generator.randrange(1 << 40) << 2)
-                stream.commit()
-                stream.timestamp(episode[lane + 1])
-                stream.commit()
-                for _ in range(3):
-                    stream.branch(stream.decoder.last[0] + 0x40)
-                stream.atoms([1, 0])
+        streams.append(stream)
+
+    steps = []
+    beat = 8
+    releases = 0
+    for episode in episodes:
+        for lane, stream in enumerate(streams):
+            pad_to(stream, beat)
+            if lane in episode["lanes"]:
+                stream.timestamp(episode["rising"])
                 stream.commit()
             else:
-                for _ in range(3):
-                    rising += 10
-                    stream.timestamp(rising)
-                    stream.commit()
-                    stream.branch(generator.randrange(1 << 20) << 2)
-                    stream.commit()
-            stream.pad_beats(300)
-            rising += 1000
-        streams.append(stream)
-    return dict(streams=streams)
+                stream.branch(stream.decoder.last[0] + 0x100, 2)
+                stream.commit()
+        beat += 1
+        drained = [len(stream.decoder.committed) for stream in streams]
+        close = beat
+
+        for lane, stream in enumerate(streams):
+            pad_to(stream, close)
+            if lane not in episode["lanes"]:
+                for _ in range(5):
+                    stream.atoms([1, 0])
+                stream.commit()
+        beat = close + 16
+        for lane, stream in enumerate(streams):
+            pad_to(stream, beat)
+            if lane in episode["lanes"]:
+                stream.branch(stream.decoder.last[0] + 0x40 * (lane + 1), 2)
+                stream.timestamp(episode["steps"][episode["lanes"].index(lane)])
+                stream.commit()
+        beat += 24
+        opened = beat
+        for stream in streams:
+            pad_to(stream, opened)
+        beat += 8
+
+        releases += episode["releases"]
+        stepped = sum(1 << lane for lane in episode["lanes"])
+        steps += [close, opened, stepped, releases] + drained + [len(stream.decoder.committed) for stream in streams]
+
+    for stream in streams:
+        pad_to(stream, beat)
+    return dict(streams=streams, steps=steps)
 
 
 def case_hold(protocol):
+    # Lane 1 holds a speculative timestamp from hold_start to hold_end. The
+    # other lanes go on at lane times no later than its last sent one, so
+    # nothing stalls and their records leave past the held timestamp, until
+    # lane 0 moves ahead in time and a flush ends the hold. Before that,
+    # lane 0 sends eleven timestamps alone and then two in one record pair,
+    # so that the merge's time queue takes a second timestamp into the entry
+    # after the eleventh, and lanes 2 and 3 run at later lane times behind
+    # each of them.
     streams = []
     hold_start = 24
     hold_end = hold_start + 300
+    ahead = hold_start + 140
     marks = {}
 
     stream = Stream(protocol, seed=9000)
     stream.sync(bytes(1))
     stream.commit()
-    stream.timestamp(900)
+    stream.timestamp(873)
     stream.commit()
-    Traffic(stream, (), [0, 1], rate=0.9, cancels=False).run(hold_start)
+    for number in range(1, 11):
+        Traffic(stream, (), [0, 1], rate=0.9, cancels=False).run(hold_start + 8 * number)
+        stream.align()
+        stream.timestamp(873 + number)
+        stream.commit()
+    Traffic(stream, (), [0, 1], rate=0.9, cancels=False).run(hold_start + 96)
+    stream.commit()
+    stream.align()
+    stream.timestamp(886)
+    stream.timestamp(887)
+    stream.commit()
+    Traffic(stream, (), [0, 1], rate=0.9, cancels=False).run(ahead)
     stream.commit()
     marks["ahead"] = len(stream.data)
-    stamps = stamp_schedule(hold_start + 4, 16, hold_end + 40)
-    Traffic(stream, (), [0, 1, 2], rate=1.5, stamps=stamps, base_time=1000 - TIME_PER_BEAT * hold_start,
+    stamps = stamp_schedule(ahead + 4, 16, hold_end + 40)
+    Traffic(stream, (), [0, 1, 2], rate=1.5, stamps=stamps, base_time=1000 - TIME_PER_BEAT * ahead,
             cancels=False, calls=False).run(hold_end + 40)
     stream.commit()
     stamps = stamp_schedule(hold_end + 48, 24, hold_end + 140)
@@ -632,7 +722,7 @@ def case_hold(protocol):
     stream.commit()
     stream.pad_beats(1)
     marks["hold"] = len(stream.data)
-    stream.timestamp(1000)
+    stream.timestamp(950)
     branches = 0
     while stream.beat < hold_end:
         stream.branch(stream.decoder.last[stream.decoder.context] + 0x24)
@@ -650,9 +740,10 @@ def case_hold(protocol):
         stream = Stream(protocol, seed=9000 + lane)
         stream.sync(bytes(lane))
         stream.commit()
-        Traffic(stream, (), [0, 1], rate=0.5, cancels=False).run(hold_start)
+        stream.timestamp(896 + lane)
         stream.commit()
-        stream.pad_beats(hold_end + 40 - stream.beat)
+        Traffic(stream, (), [0, 1], rate=0.8, cancels=False).run(hold_end + 40)
+        stream.commit()
         Traffic(stream, (), [0, 1], rate=0.5, cancels=False).run(hold_end + 150)
         stream.commit()
         streams.append(stream)
@@ -837,9 +928,21 @@ def case_registers(protocol):
                 else:
                     stream.commit()
         every_kind(stream, generator, 3 - lane)
+        streams.append(stream)
+
+    # Slots of seven six-atom runs hold one lane at a time for long enough to
+    # use all of its slot credits while the others are idle.
+    start = max(stream.beat for stream in streams) + 8
+    for lane, stream in enumerate(streams):
+        generator = random.Random(12200 + lane)
+        pad_to(stream, start + 48 * lane)
+        for _ in range(16):
+            for _ in range(7):
+                stream.atoms([generator.randrange(2) for _ in range(6)])
+            stream.commit()
+        pad_to(stream, start + 48 * 4)
         Traffic(stream, range(4), [0, 1], rate=1.0, max_atoms=6).run(stream.beat + 40)
         stream.commit()
-        streams.append(stream)
     return dict(streams=streams, tables=tables, config=vector_writes(tables) + [(CTRL, CTRL_RESET)])
 
 
@@ -929,6 +1032,8 @@ def write_case(protocol, folder, case):
         write_lines(folder / f"lane{lane}_alt.hex", [f"{value:016x}" for value in alternates[lane]])
     write_lines(folder / "config.hex", [f"{address:04x}{data:08x}" for address, data in config])
     write_lines(folder / "config_mid.hex", [f"{address:04x}{data:08x}" for address, data in config_mid])
+    if "steps" in case:
+        write_lines(folder / "steps.hex", [f"{value:08x}" for value in case["steps"]])
     return beats, expected, alternates, decoders
 
 

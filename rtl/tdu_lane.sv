@@ -205,8 +205,21 @@ module tdu_lane
            || (valid[1] && kind[1] == 2'd0 && record[1][63:60] == KIND_RETURN);
   endfunction
 
-  assert property (@(posedge core_clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || rst !== 1'b0)
                    $past(op_ready, 2) && $past(has_return(op_valid, op_kind)) && $past(record_advance)
                    -> !entry_ready || writes_return(entry_valid, entry_kind, entry_record));
+`endif
 
 endmodule

@@ -212,23 +212,34 @@ module tdu_lane_align
   end
 
 `ifndef SYNTHESIS
-  a_align_state: assert property (@(posedge clk) disable iff (rst)
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_align_state: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     (st_hunt ? (st_pos == 8'd0) : ($onehot(st_pos) && (st_elig == 7'd0))))
     else $error("aligner state inconsistent");
 
-  a_align_one_sync: assert property (@(posedge clk) disable iff (rst)
+  a_align_one_sync: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     $onehot0({sync_prev, sync_head}))
     else $error("two sync matches in one slot pair");
 
-  a_align_one_chain: assert property (@(posedge clk) disable iff (rst)
+  a_align_one_chain: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     $onehot0(sel))
     else $error("more than one chain selected");
 
-  a_align_sent: assert property (@(posedge clk) disable iff (rst)
+  a_align_sent: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     (l2_sent & ~l2_pend) == 8'd0)
     else $error("parser sent a packet that was not pending");
 
-  a_align_take_free: assert property (@(posedge clk) disable iff (rst)
+  a_align_take_free: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     head_take |-> ((l2_pend & ~l2_sent) == 8'd0))
     else $error("slot taken while the L2 slot still holds packets");
 `endif

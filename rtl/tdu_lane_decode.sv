@@ -286,15 +286,28 @@ module tdu_lane_decode
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // A return that starts its pair leaves in the first cycle unless the decode
   // is held, and one behind it waits only for a stack operation or an atom run.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    pkt_valid[0] && pkt_type[0] == PKT_RETURN && first_done == '0 && second_done == '0 && go
                    -> emit);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    pkt_valid[1] && pkt_type[1] == PKT_RETURN && first_done == '0 && second_done == '0 && go
                    && !packet_stack[0] && !more[0][1]
                    -> emit && (second_a || take_b));
+`endif
 
 endmodule

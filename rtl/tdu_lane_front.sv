@@ -67,6 +67,17 @@ module tdu_lane_front
   );
 
 `ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // Stall of the front end in this cycle, from its two causes alone: the L2
   // slot holds packets while the back end holds the output register
   // (pkt_ready low while it offers packets), or it holds more than two.
@@ -75,7 +86,7 @@ module tdu_lane_front
                    (((pkt_valid != 2'b00) && !pkt_ready) || ($countones(l2_pend) > 2));
 
   // The aligner takes the head slot in every cycle without a stall.
-  a_front_take: assert property (@(posedge clk) disable iff (rst)
+  a_front_take: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     (head_valid && !stalled) |-> head_take)
     else $error("head slot not taken without a stall");
 
@@ -89,14 +100,14 @@ module tdu_lane_front
   // Checked at edge e+2: the slot was taken at edge e+1, and at edge e+2 the
   // next slot was taken (so this one had nothing left) or this one has at
   // most a packet left that ends in the next slot.
-  a_front_latency: assert property (@(posedge clk) disable iff (rst)
+  a_front_latency: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     ($past(u_input.l1_valid && !u_input.buf_any && !stalled, 2) && !$past(stalled, 1)) |->
       ($past(head_take, 2) && ($past(head_take, 1) || ((l2_pend & ~u_parse.span_at) == 8'd0))))
     else $error("front end latency above two cycles without a stall");
 
   // The pending packets of the L2 slot end with at most one that runs into
   // the next slot.
-  a_front_one_span: assert property (@(posedge clk) disable iff (rst)
+  a_front_one_span: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     ((l2_pend & u_parse.span_at) & ((l2_pend & u_parse.span_at) - 8'd1)) == 8'd0)
     else $error("two pending packets run into the next slot");
 `endif

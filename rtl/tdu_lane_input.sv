@@ -111,30 +111,41 @@ module tdu_lane_input
   end
 
 `ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // The top sends a slot only with a credit, so the port register and the
   // buffer together never hold more than SLOT_CREDITS slots.
-  a_input_within_credits: assert property (@(posedge clk) disable iff (rst)
+  a_input_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     (32'(l1_valid) + 32'(buf_count)) <= SLOT_CREDITS)
     else $error("more slots in the lane than credits");
 
-  a_input_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_input_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !(buf_push && !buf_pop && (buf_count == COUNT_BITS'(DEPTH))))
     else $error("input buffer overflow");
 
   // A credit only for a slot that was there to take.
-  a_input_take_valid: assert property (@(posedge clk) disable iff (rst)
+  a_input_take_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     head_take |-> head_valid)
     else $error("head taken from an empty input");
 
-  a_input_credit: assert property (@(posedge clk) disable iff (rst)
+  a_input_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     slot_credit |-> $past(head_take && head_valid))
     else $error("credit without a slot leaving the buffer");
 
-  a_input_any: assert property (@(posedge clk) disable iff (rst)
+  a_input_any: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     buf_any == (buf_count != '0))
     else $error("buffer flag and count disagree");
 
-  a_input_pointers: assert property (@(posedge clk) disable iff (rst)
+  a_input_pointers: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     $onehot(wr_ptr) && $onehot(rd_ptr))
     else $error("buffer pointer not one-hot");
 `endif

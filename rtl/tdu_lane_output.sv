@@ -61,8 +61,21 @@ module tdu_lane_output
   assign sent_timestamps = 2'(rec_valid[0] && rec_data[63:60] == KIND_TIMESTAMP)
                            + 2'(rec_valid[1] && rec_data[127:124] == KIND_TIMESTAMP);
 
-  assert property (@(posedge clk) disable iff (rst) send -> credits != '0);
-  assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) send -> credits != '0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    credit_pulse -> credits < CREDIT_BITS'(MERGE_MAX_CREDITS));
+`endif
 
 endmodule

@@ -119,26 +119,37 @@ module tdu_lane_parse
   end
 
 `ifndef SYNTHESIS
-  a_parse_valid_order: assert property (@(posedge clk) disable iff (rst)
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_parse_valid_order: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     pkt_valid != 2'b10)
     else $error("pkt_valid 2'b10");
 
-  a_parse_hold: assert property (@(posedge clk) disable iff (rst)
+  a_parse_hold: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     ($past(pkt_valid != 2'b00) && !$past(pkt_ready)) |->
       ((pkt_valid == $past(pkt_valid)) && (pkt_type == $past(pkt_type)) &&
        (pkt_bytes == $past(pkt_bytes))))
     else $error("output changed while held");
 
   for (genvar i = 0; i < 2; i++) begin : g_check
-    a_parse_no_pad_sync: assert property (@(posedge clk) disable iff (rst)
+    a_parse_no_pad_sync: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
       pkt_valid[i] |-> ((pkt_type[i] != PKT_NONE) && (pkt_bytes[i][7:0] != HDR_PAD) && (pkt_bytes[i][7:0] != HDR_SYNC)))
       else $error("pad, sync or empty type offered");
 
-    a_parse_type: assert property (@(posedge clk) disable iff (rst)
+    a_parse_type: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
       pkt_valid[i] |-> (pkt_type[i] == header_type(pkt_bytes[i][7:0])))
       else $error("type does not match the header");
 
-    a_parse_zero_tail: assert property (@(posedge clk) disable iff (rst)
+    a_parse_zero_tail: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
       pkt_valid[i] |-> ((pkt_bytes[i] & ~({64{1'b1}} >> (64 - 8 * int'(header_length(pkt_bytes[i][7:0]))))) == 64'd0))
       else $error("bytes past the packet's length not zero");
   end

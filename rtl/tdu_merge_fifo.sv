@@ -328,15 +328,28 @@ module tdu_merge_fifo
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (rst) arrival_valid != 2'b10);
-  assert property (@(posedge clk) disable iff (rst) !write || credits != '0);
-  assert property (@(posedge clk) disable iff (rst) !write || read || stored < (PAIR_BITS + 1)'(MERGE_FIFO_PAIRS));
-  assert property (@(posedge clk) disable iff (rst) credits <= 4'(MERGE_MAX_CREDITS));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) arrival_valid != 2'b10);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !write || credits != '0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !write || read || stored < (PAIR_BITS + 1)'(MERGE_FIFO_PAIRS));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) credits <= 4'(MERGE_MAX_CREDITS));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     stamp_count + (QUEUE_BITS + 1)'(pushes) <= (QUEUE_BITS + 1)'(MERGE_TIME_QUEUE) + (QUEUE_BITS + 1)'(stamp_pop));
-  assert property (@(posedge clk) disable iff (rst) take <= {head_valid[1], head_valid[0] & ~head_valid[1]});
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) take <= {head_valid[1], head_valid[0] & ~head_valid[1]});
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !(head_valid[0] && head_stamp[0]) || (stamp_held && bound_time == head_data[0][55:0]));
+`endif
 
 endmodule

@@ -241,6 +241,18 @@ module tdu_merge_order
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // order rule on every record that leaves, against the state it leaves from
   function automatic logic order_kept(
     input int                           lane_number,
@@ -251,23 +263,20 @@ module tdu_merge_order
   );
     order_kept = 1'b1;
     for (int i = 0; i < NUM_LANES; i++) begin
-      if ((i != lane_number) && held[i] && (bound[i] < moment)) begin
-        order_kept = 1'b0;
-      end
-      if ((i < lane_number) && is_stamp && held[i] && (bound[i] == moment)) begin
-        order_kept = 1'b0;
-      end
+      order_kept &= !((i != lane_number) && held[i] && (bound[i] < moment));
+      order_kept &= !((i < lane_number) && is_stamp && held[i] && (bound[i] == moment));
     end
   endfunction
 
   for (genvar j = 0; j < NUM_LANES; j++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
       take[j] == 2'd0 || release_now
         || order_kept(j, head_stamp[j][0] ? head_data[j][0][55:0] : lane_time[j], head_stamp[j][0],
                       stamp_held | $past(hold), bound_time));
-    assert property (@(posedge clk) disable iff (rst) take[j] != 2'd2 || !head_stamp[j][1]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) take[j] != 2'd2 || !head_stamp[j][1]);
   end
 
-  assert property (@(posedge clk) disable iff (rst) !beat_valid || beat_ready);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !beat_valid || beat_ready);
+`endif
 
 endmodule

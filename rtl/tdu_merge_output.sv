@@ -127,10 +127,23 @@ module tdu_merge_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !$past(m_axis_tvalid && !m_axis_tready)
       || (m_axis_tvalid && m_axis_tdata == $past(m_axis_tdata) && m_axis_tkeep == $past(m_axis_tkeep)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !m_axis_tvalid || main_slots inside {4'b0001, 4'b0011, 4'b0111, 4'b1111});
+`endif
 
 endmodule

@@ -320,10 +320,23 @@ module tdu_return_stack
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // The refill stall lasts one cycle, because the read it issues returns in
   // the next cycle for the same held operation.
-  assert property (@(posedge clk) disable iff (rst) $past(refill_stall) -> !refill_stall);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) $past(refill_stall) -> !refill_stall);
 
-  assert property (@(posedge clk) disable iff (rst) !(push_taken && (refill_read || stall_read)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !(push_taken && (refill_read || stall_read)));
+`endif
 
 endmodule

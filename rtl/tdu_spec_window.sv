@@ -427,17 +427,30 @@ module tdu_spec_window
     );
   end
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // with both ranges in use the next implicit commit must extend the second
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    append_held && range_valid[1] && !dequeue -> range_end[1] == append_start);
 
-  assert property (@(posedge clk) disable iff (rst) write_pointer - read_pointer <= CAPACITY);
-  assert property (@(posedge clk) disable iff (rst) speculative_zero == (speculative == '0));
-  assert property (@(posedge clk) disable iff (rst) speculative_full == (speculative == CAPACITY - 9'd1));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) write_pointer - read_pointer <= CAPACITY);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) speculative_zero == (speculative == '0));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) speculative_full == (speculative == CAPACITY - 9'd1));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    free + released + 9'(read_held) == CAPACITY - (write_pointer - read_pointer));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    commit_visible - read_pointer <= write_pointer - read_pointer);
-  assert property (@(posedge clk) disable iff (rst) 9'(read_count) <= committed);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) 9'(read_count) <= committed);
+`endif
 
 endmodule

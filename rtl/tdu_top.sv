@@ -386,25 +386,38 @@ module tdu_top
   // ignored inputs
   assign unused_inputs = ^{hburst, hprot, scan_in[8]};
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_last <= core_reset_n === 1'b0;
+    if (reset_last && core_reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // trace timing and flow control
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane_checks
-    a_beat_reaches_lane: assert property (@(posedge core_clk)
+    a_beat_reaches_lane: assert property (@(posedge core_clk) disable iff (!reset_seen)
       $past(trc_valid && trc_ready && lane_enable[k], 3) === 1'b1 && $past(core_reset_n, 2) === 1'b1 && $past(core_reset_n, 1) === 1'b1
         -> slot_valid[k] && slot_data[k] == $past(trc_data[64 * slot_map[k] +: 64], 3));
 
-    a_slot_from_beat: assert property (@(posedge core_clk)
+    a_slot_from_beat: assert property (@(posedge core_clk) disable iff (!reset_seen)
       $past(core_reset_n, 3) === 1'b1 && $past(core_reset_n, 2) === 1'b1 && $past(core_reset_n, 1) === 1'b1 && slot_valid[k] === 1'b1
         -> $past(trc_valid && trc_ready && lane_enable[k], 3));
 
     // an underflow wraps above the limit and fails the same bound
-    a_credit_range: assert property (@(posedge core_clk)
+    a_credit_range: assert property (@(posedge core_clk) disable iff (!reset_seen)
       $past(core_reset_n, 2) === 1'b1 && $past(core_reset_n, 1) === 1'b1 -> credit_count[k] <= CREDIT_BITS'(SLOT_CREDITS));
   end
 
-  a_no_beat_in_reset: assert property (@(posedge core_clk)
+  a_no_beat_in_reset: assert property (@(posedge core_clk) disable iff (!reset_seen)
     core_reset_n === 1'b0 -> !(trc_valid && trc_ready));
 
-  a_no_capture_in_reset: assert property (@(posedge core_clk)
+  a_no_capture_in_reset: assert property (@(posedge core_clk) disable iff (!reset_seen)
     core_reset_n === 1'b0 -> !(cap_tvalid && cap_tready));
+`endif
 
 endmodule

@@ -128,6 +128,19 @@ module tdu_vector_table (
 
   assign vector_target = lookup_done ? rdata[47:0] : vector_held;
 
-  assert property (@(posedge clk) disable iff (rst) !(lookup && config_busy));
+`ifndef SYNTHESIS
+  // Checks start once reset has been asserted at two edges in a row, because
+  // a single edge of it can come from a register's random start value.
+  bit reset_last = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last <= rst === 1'b1;
+    if (reset_last && rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !(lookup && config_busy));
+`endif
 
 endmodule

@@ -365,6 +365,7 @@ module tdu_tb;
   // registers with no traffic, before the case's own setup
   task automatic check_registers_idle();
     logic [31:0] data;
+    bit error;
 
     ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
     ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
@@ -430,11 +431,11 @@ module tdu_tb;
     ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after IDLE, BUSY and unselected writes");
 
     // back-to-back transfers
-    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0000_02AA, ADDR_IRQ_ENABLE, data);
-    if (data !== 32'h0000_02AA)
+    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0000_02AA, ADDR_IRQ_ENABLE, data, error);
+    if (error || data !== 32'h0000_02AA)
       fail($sformatf("pipelined read of IRQ_ENABLE gave %08h, expected 000002aa", data));
-    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0, ADDR_ID, data);
-    if (data !== ID_VALUE)
+    ahb.write_then_read(ADDR_IRQ_ENABLE, 32'h0, ADDR_ID, data, error);
+    if (error || data !== ID_VALUE)
       fail($sformatf("pipelined read of ID gave %08h", data));
     ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the pipelined write");
   endtask
@@ -665,6 +666,138 @@ module tdu_tb;
     wait_for_end();
     stalls_exact = 0;
     end_checks("resets");
+    resets_under_access();
+  endtask
+
+  // A core reset that meets an access under way ends it with ERROR. The first
+  // one meets a request already sent, which the core side answers without
+  // serving once its reset ends. The second meets a read that waits behind
+  // the acknowledge of a write.
+  task automatic resets_under_access();
+    logic [31:0] data;
+    bit error;
+    int done;
+
+    fork
+      ahb.expect_error(1'b1, ADDR_IRQ_ENABLE, 32'h0000_0003, 3'd2, "write under way at core reset");
+      begin
+        @(posedge hclk_late iff (hsel && htrans[1] && hready));
+        @(negedge hclk_late);
+        core_rst_n = 1'b0;
+      end
+    join
+    release_core_reset();
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the write that core reset cut, which is never served");
+
+    done = ahb.transfers;
+    fork
+      ahb.write_then_read(ADDR_CTRL, 32'h0000_E40F, ADDR_IRQ_ENABLE, data, error);
+      begin
+        wait (ahb.transfers == done + 1);
+        @(negedge hclk_late);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!error)
+      fail($sformatf("read waiting behind a write got OKAY (%08h) across a core reset, expected ERROR", data));
+    release_core_reset();
+    ahb.check(ADDR_ID, ID_VALUE, "ID after a read cut by core reset");
+  endtask
+
+  // the first access served is the one sampled at the fourth hclk edge after the release
+  task automatic release_core_reset();
+    ctrl_shadow = CTRL_RESET;
+    wait_core(20);
+    between_core_edges();
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // Each restart episode lets the records before the backward time step
+  // drain, closes the capture output, and opens it once the step is in the
+  // merge FIFOs. steps.hex gives for each episode the beat that closes the
+  // output, the beat after which it opens, a mask of the stepped lanes, the
+  // releases counted by the end, and the records of each lane before the
+  // close and at the end.
+  localparam int STEP_FIELDS = 12;
+  localparam int RESTART_EPISODES = 2;
+  localparam int SETTLE_CYCLES = 64;
+  localparam int RELEASE_CYCLES = 32;
+
+  function automatic bit lanes_reached(input logic [31:0] steps [STEP_FIELDS * RESTART_EPISODES], input int first);
+    for (int k = 0; k < 4; k++)
+      if (capture.next_record[k] < int'(steps[first + k]))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic run_restart_episodes();
+    logic [31:0] steps [STEP_FIELDS * RESTART_EPISODES];
+    logic [31:0] value;
+    logic [31:0] counted;
+    int cycles;
+
+    $readmemh({case_dir, "/steps.hex"}, steps);
+    counted = 0;
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0000_0100);
+    for (int e = 0; e < RESTART_EPISODES; e++) begin
+      int base;
+      int opened;
+      int first_arrival;
+      int drained [4];
+      base = STEP_FIELDS * e;
+      for (int k = 0; k < 4; k++)
+        drained[k] = steps[base + 4 + k];
+
+      // drain, then close
+      trace.stop_at = steps[base];
+      wait_accepted(steps[base]);
+      while (!lanes_reached(steps, base + 4))
+        @(posedge core_late);
+      wait_core(SETTLE_CYCLES);
+      capture.closed = 1;
+
+      // filler beats fill the output registers, then the step enters the FIFOs
+      trace.stop_at = steps[base + 1];
+      wait_accepted(steps[base + 1]);
+      wait_core(SETTLE_CYCLES);
+      ahb.check(ADDR_RELEASES, counted, $sformatf("restart episode %0d: RELEASES before the output opens", e));
+
+      // the stepped lanes stay behind until the release
+      opened = cycle;
+      first_arrival = -1;
+      capture.closed = 0;
+      while (!lanes_reached(steps, base + 8)) begin
+        @(posedge core_late);
+        for (int k = 0; k < 4; k++)
+          if (first_arrival < 0 && steps[base + 2][k] && capture.next_record[k] > drained[k])
+            first_arrival = cycle;
+      end
+      if (first_arrival - opened < RELEASE_CYCLES)
+        fail($sformatf("restart episode %0d: a stepped lane's record arrived %0d cycles after the output opened, before a release",
+                       e, first_arrival - opened));
+
+      // counter and status bit of the release
+      counted = steps[base + 3];
+      ahb.check(ADDR_RELEASES, counted, $sformatf("restart episode %0d: RELEASES", e));
+      ahb.read(ADDR_IRQ_STATUS, value);
+      if (!value[8])
+        fail($sformatf("restart episode %0d: IRQ_STATUS %08h, bit 8 not set by the release", e, value));
+      ahb.wait_irq(1'b1, 6, cycles);
+      if (cycles < 0)
+        fail($sformatf("restart episode %0d: irq not high with IRQ_STATUS bit 8 enabled", e));
+      if (e == RESTART_EPISODES - 1)
+        break;
+      ahb.write(ADDR_IRQ_STATUS, 32'h0000_0100);
+      ahb.read(ADDR_IRQ_STATUS, value);
+      if (value[8])
+        fail($sformatf("restart episode %0d: IRQ_STATUS bit 8 still set after writing 1", e));
+      ahb.wait_irq(1'b0, 6, cycles);
+      if (cycles < 0)
+        fail($sformatf("restart episode %0d: irq still high with IRQ_STATUS bit 8 cleared", e));
+    end
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+    trace.stop_at = trace.MAX_BEATS;
   endtask
 
   task automatic run_case();
@@ -697,17 +830,16 @@ module tdu_tb;
     if (!capture.order_enabled)
       $display("note: lane time steps back in this case, so merge order is not checked");
 
-    trace.start(!throughput);
-    capture.pressure = !throughput;
-
-    // Hold the output closed until the records on both sides of a backward
-    // time step are all in the merge FIFOs, so that only a release can end
-    // the deadlock.
+    // the restart episodes pace the trace themselves
     if (test_name == "restart")
-      capture.closed_until = counts[0] / 4;
+      trace.stop_at = 0;
+    trace.start(!throughput);
+    capture.pressure = !throughput && test_name != "restart";
 
     // traffic
-    if (test_name == "slotmap" && counts[6] == 0) begin
+    if (test_name == "restart") begin
+      run_restart_episodes();
+    end else if (test_name == "slotmap" && counts[6] == 0) begin
       wait_accepted(counts[0] / 3);
       ahb.write(ADDR_CTRL, ctrl_end);
       ctrl_shadow = ctrl_end;
@@ -747,12 +879,8 @@ module tdu_tb;
       logic [31:0] releases;
       check_counters(test_name);
       check_status(status, releases);
-      if (test_name == "restart") begin
-        if (releases == 0)
-          fail("RELEASES is 0 after the restart case");
-        if (!status[8])
-          fail("IRQ_STATUS bit 8 not set after the restart case");
-      end
+      if (test_name == "hold" && !status[9])
+        fail("no flush requested in the hold case, so the hold never ended by a flush");
     end
   endtask
 

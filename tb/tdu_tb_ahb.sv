@@ -216,7 +216,8 @@ module tdu_tb_ahb (
 
   // a write whose data phase overlaps the address phase of a read
   task automatic write_then_read(input logic [15:0] write_addr, input logic [31:0] wdata,
-                                 input logic [15:0] read_addr, output logic [31:0] rdata);
+                                 input logic [15:0] read_addr, output logic [31:0] rdata,
+                                 output bit read_error);
     logic [31:0] unused;
     bit error;
     @(negedge hclk_late);
@@ -232,9 +233,7 @@ module tdu_tb_ahb (
       fail($sformatf("pipelined write %04h: ERROR response", write_addr));
     @(negedge hclk_late);
     bus_idle();
-    data_phase("pipelined read", 1'b0, rdata, error);
-    if (error)
-      fail($sformatf("pipelined read %04h: ERROR response", read_addr));
+    data_phase("pipelined read", 1'b0, rdata, read_error);
   endtask
 
   // IDLE, BUSY or unselected transfer, which gets a zero-wait OKAY and does nothing

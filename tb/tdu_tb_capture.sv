@@ -69,7 +69,7 @@ module tdu_tb_capture (
   bit flagged_seen [4];
   int extra_records;
   int pressure_left;
-  int closed_until;
+  bit closed;
   logic [31:0] random_state;
 
   int low_run;
@@ -104,7 +104,7 @@ module tdu_tb_capture (
     handshakes = 0;
     extra_records = 0;
     pressure_left = 0;
-    closed_until = 0;
+    closed = 0;
     random_state = 32'h7f4a_7c15;
     low_run = 0;
     high_run = 0;
@@ -470,7 +470,7 @@ module tdu_tb_capture (
   // cycles lets the merge FIFOs and the lane windows fill.
   always @(negedge core_late) begin
     random_state = next_random(random_state);
-    if (accepted < closed_until) begin
+    if (closed) begin
       cap_tready = 1'b0;
     end else if (!pressure) begin
       cap_tready = 1'b1;

@@ -14,6 +14,7 @@ module tdu_tb_trace (
   logic [255:0] beats [MAX_BEATS];
   int beat_total;
   int next_beat;
+  int stop_at;
   int accepted;
   int pads_accepted;
   bit running;
@@ -49,6 +50,7 @@ module tdu_tb_trace (
   initial begin
     beat_total = 0;
     next_beat = 0;
+    stop_at = MAX_BEATS;
     accepted = 0;
     pads_accepted = 0;
     running = 0;
@@ -95,6 +97,7 @@ module tdu_tb_trace (
       $readmemh({dir, "/beats.hex"}, beats, 0, count - 1);
     beat_total = count;
     next_beat = 0;
+    stop_at = MAX_BEATS;
     accepted = 0;
     running = 0;
     window_first = (count / 8 > 32) ? count / 8 : 32;
@@ -227,7 +230,7 @@ module tdu_tb_trace (
       trc_valid = 1'b1;
       trc_data = '0;
       presenting_pad = 1;
-    end else if (running && next_beat < beat_total) begin
+    end else if (running && next_beat < beat_total && next_beat < stop_at) begin
       trc_valid = gaps ? (random_state[3:0] != 4'd0) : 1'b1;
       trc_data = beats[next_beat];
     end else begin
