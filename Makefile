@@ -30,7 +30,7 @@ lane = tdu_lane
 merge = tdu_merge
 top = tdu_top
 
-.PHONY: all top ci early-merge early-top pictures routed-pictures
+.PHONY: all top ci early-merge early-top pictures routed-pictures runs-pictures
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -184,6 +184,15 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 pictures: build/pictures/tdu_lane.png build/pictures/tdu_merge.png $(if $(wildcard build/tdu_top/3_place.def),build/pictures/tdu_top.png)
 
 routed-pictures: build/pictures/tdu_lane_routed.png build/pictures/tdu_merge_routed.png
+
+# the small pictures that the run records show, generated from the routed DEF
+runs-pictures: runs/tdu_lane_routed.png runs/tdu_merge_routed.png
+
+runs/%_routed.png: build/%/6_final.def scripts/picture.tcl
+	mkdir -p build/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=400 DEF_FILE=$< IMAGE_FILE=$@ \
+	LEF_FILES="$(PICTURE_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	openroad -no_init -no_splash -exit scripts/picture.tcl > build/pictures/$*_runs.log 2>&1
 
 build/pictures/%_routed.png: build/%/6_final.def scripts/picture.tcl
 	mkdir -p $(@D)

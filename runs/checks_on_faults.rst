@@ -7,22 +7,43 @@ supply targets.
 Each check was run once on a damaged copy of its input, made from the lane's global placement, and
 failed as it must; on the undamaged inputs both pass.
 
-==========================================  ==============================================================
-Damage                                      Check output
-==========================================  ==============================================================
-port ``rec_credit`` misspelt in the SDC     ``FAULT func: [WARNING STA-0366] port 'rec_credt' not found.``
-                                            ``FAULT func: Warning: There is 1 input port missing set_input_delay.``
-output delay of ``rec_hold`` removed        ``FAULT func: Warning: There is 1 unconstrained endpoint.``
-return stack moved 5 um onto the vectors    ``FAULT: macros u_record.u_stack.u_sram.u_macro and u_vector_table.u_sram.u_macro overlap``
-vector table turned to R0 at the west edge  ``FAULT: macro u_vector_table.u_sram.u_macro faces its pins to the left edge of the core, 0.0 um away``
-``VDD`` of one flop disconnected            ``FAULT: rst$_DFF_P_/VDD is not on a POWER net``
-M4 to M5 vias over the vector table removed ``FAULT: grid of VDD: PSM-0069``
-``SI`` of one flop disconnected             ``FAULT: chain 1 ends at '', not scan_out[1]``
-``rec_data[5]`` moved to the west edge      ``FAULT: port rec_data[5] on the left edge, not right``
-==========================================  ==============================================================
+===========================================  ==============================================================
+Damage                                       Check output
+===========================================  ==============================================================
+port ``rec_credit`` misspelt in the SDC      ``FAULT func: [WARNING STA-0366] port 'rec_credt' not found.``
+                                             ``FAULT func: Warning: There is 1 input port missing set_input_delay.``
+output delay of ``rec_hold`` removed         ``FAULT func: Warning: There is 1 unconstrained endpoint.``
+return stack moved 5 um onto the vectors     ``FAULT: macros u_record.u_stack.u_sram.u_macro and u_vector_table.u_sram.u_macro overlap``
+vector table turned to R0 at the west edge   ``FAULT: macro u_vector_table.u_sram.u_macro faces its pins to the left edge of the core, 0.0 um away``
+``VDD`` of one flop disconnected             ``FAULT: rst$_DFF_P_/VDD is not on a POWER net``
+M4 to M5 vias over the vector table removed  ``FAULT: grid of VDD: PSM-0069``
+``SI`` of one flop disconnected              ``FAULT: chain 1 ends at '', not scan_out[1]``
+``rec_data[5]`` moved to the west edge       ``FAULT: port rec_data[5] on the left edge, not right``
+===========================================  ==============================================================
 
 Each failing run ended with ``CHECK FAIL`` and exit code 2 from make.
 The SDC cases were read in the functional mode; the shift mode reads the same file.
 Routing layers, the free third of the M6 tracks, the column gap of the merge and the utilization bound
 were seen to fail only in the real runs: the merge at its planned width failed on utilization (65.2%
 over 52%), and no damaged input was made for the other three.
+
+Checks on the routed partitions
+-------------------------------
+
+Four more checks of the project's own run on each routed partition (``make owncheck-lane``,
+``make owncheck-merge``): the hold buffers' share of the standard cell area, the SLVT share of the
+cells, the routed utilization beside the sign-off figure, and the ports' edges with a fresh global
+route of the repaired placement. Each was run on a damaged copy of the routed merge, or on an earlier
+layout, and failed as it must.
+
+===========================================  ==============================================================
+Damaged input                                Check output
+===========================================  ==============================================================
+6,000 more hold buffers in the merge         ``hold buffers: 7397 cells, 561.2 of 4578.2 um2 of standard cells, 12.26%``
+every RVT cell of the merge made SLVT        ``flavours of 24183 cells: LVT 1565, RVT 0, SLVT 22618, 93.5% (limit 25%)``
+the lane in its trial outline, 115.776 um    ``CHECK FAIL utilization: 51.7% is more than 1 point from 54%``
+``rec2_data[5]`` moved to the merge's west   ``FAULT: port rec2_data[5] on the left edge, not right``
+===========================================  ==============================================================
+
+The overflow half of the last check failed on the real lane, whose fresh global route has two gcell
+edges one track over their adjusted capacity. That miss stands in the sign-off pending file.

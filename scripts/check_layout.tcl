@@ -107,6 +107,9 @@ puts "ports placed: $placed_ports"
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set site_height [$site getHeight]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -123,8 +126,18 @@ foreach macro $macros {
     fault "macro $name leaves the core"
   }
   lassign [$macro getLocation] x y
-  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $site_height} {
-    fault "macro $name is off the site and row grid"
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    fault "macro $name is off the site grid"
+  }
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
+      fault "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+      break
+    }
   }
   set touching {}
   foreach edge {left right bottom top} gap [list \

@@ -18,5 +18,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+set pixels 1200
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1200.0}] $::env(IMAGE_FILE)
+save_image -resolution [expr {$height / double($pixels)}] $::env(IMAGE_FILE)

@@ -2,19 +2,21 @@ source [file dirname [info script]]/macros.tcl
 
 lassign [core_box] core_left core_bottom core_right core_top
 
-# west column, mirrored so that the pins face east into the lane
+# west column, mirrored so that the pins face east into the lane; stacked macros keep a gap, since a
+# pin 0.048 um from the edge of one can't be reached beside the other
+set macro_gap 0.96
 # the return stack sits in the south-west corner and the vector table on top of it, clear of the
 # window banks' rows, so that its configuration writes from the east edge cross no macro
 set vectors [macros_of fakeram7_128x64]
 set stack [macros_of fakeram_256x64]
 lassign [macro_size $stack] column_width stack_height
 lassign [place_on_tracks $stack $core_left $core_bottom MY] column_left stack_bottom
-place_on_tracks $vectors $column_left [expr {$stack_bottom + $stack_height}] MY
+place_on_tracks $vectors $column_left [expr {$stack_bottom + $stack_height + $macro_gap}] MY
 
 # south row: the two window banks, both mirrored so that their pins face east towards the window
 # logic and the record pins; bank 0 keeps a channel in front of its pins, clear of bank 1's back
 set channel 20.0
-set bank_channel 12.0
+set bank_channel 16.4
 lassign [macros_of fakeregfile_128x64] bank0 bank1
 lassign [macro_size $bank0] bank_width
 lassign [place_on_tracks $bank0 [expr {$column_left + $column_width + $channel}] $core_bottom MY] bank0_left bank_bottom

@@ -4,9 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 include $(FLOW_SCRIPTS)/../partition.mk
 
 # floorplan
-# core of 412 rows by 2124 sites, two rows of margin; the outline is derived in the run records
-export DIE_AREA = 0 0 115.776 112.32
-export CORE_AREA = 0.54 0.54 115.236 111.78
+# 112.32 um square, 65 x-grid and 13 y-grid steps of the top; a core of 412 rows by 2060 sites
+# inside two rows of margin, sized for 54% routed utilization
+export DIE_AREA = 0 0 112.32 112.32
+export CORE_AREA = 0.54 0.54 111.78 111.78
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
@@ -19,4 +20,6 @@ export SCAN_CHAINS = core_clk {0 1}
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# the cells fill about 42% of the core beside the macros; at 0.60 they were packed in its middle
+# and the global route overflowed there
 export PLACE_DENSITY = 0.50

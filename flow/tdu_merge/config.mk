@@ -4,10 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 include $(FLOW_SCRIPTS)/../partition.mk
 
 # floorplan
-# core of 555 rows by 1660 sites: four FIFO macros and a 15 um gap in each column, two rows of margin;
-# at 64 um wide the synthesized merge placed at 65%, so it is 90 um wide
-export DIE_AREA = 0 0 90.72 150.93
-export CORE_AREA = 0.54 0.54 90.18 150.39
+# core of 555 rows by 1530 sites: four FIFO macros and a 15 um gap in each column, two rows of margin;
+# the width is sized for 52% routed utilization, derived in the run records
+export DIE_AREA = 0 0 83.70 150.93
+export CORE_AREA = 0.54 0.54 83.16 150.39
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/merge_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
@@ -18,5 +18,7 @@ export SCAN_CHAINS = core_clk {0 1}
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/merge_pins.tcl
 export IO_PLACER_H = M6
-export PLACE_DENSITY = 0.62
+# the cells fill about 40% of the core beside the macros; at 0.62 they were packed in its middle
+# and the global route overflowed there
+export PLACE_DENSITY = 0.50
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
