@@ -4,6 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/verification.mk
+include flow/ci.mk
 
 RTL_PACKAGES = rtl/tdu_pkg.sv $(filter-out rtl/tdu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -30,7 +31,7 @@ lane = tdu_lane
 merge = tdu_merge
 top = tdu_top
 
-.PHONY: all top ci early-merge early-top pictures routed-pictures runs-pictures
+.PHONY: all top early-merge early-top pictures routed-pictures runs-pictures
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -149,10 +150,6 @@ check-%: build/$$($$*)/3_3_place_gp.def
 # the same layout checks on the detailed placement, where the rails must reach every cell
 placecheck-%: build/$$($$*)/3_place.def
 	$(call check_layout,$($*),3_place,detailed)
-
-# continuous integration: the lane through global placement with the own checks, and every
-# level's early sign-off run on what it placed, or for the top on its synthesized netlist
-ci: ci-lane early-merge early-top
 
 ci-%: check-%
 	signoff run signoff/$($*).toml --early build/$($*)/3_3_place_gp.def

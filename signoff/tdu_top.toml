@@ -80,3 +80,8 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside pins, asynchronous to both clocks; asserted at once and released through u_core_reset_sync, u_core_reset_hclk_sync and u_ahb_reset_sync"
+
+[[coverage.exclude]]
+module = "tdu_core_regs"
+text = ["default: begin"]
+reason = "the handshake state uses five of its eight codes, and no input leads to the others"

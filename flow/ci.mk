@@ -1,0 +1,28 @@
+# continuous integration, aimed at 20 minutes on 8 threads
+CI_OUT = build/signoff/ci
+
+.PHONY: ci ci-model ci-bench ci-top-early
+
+ci: ci-model ci-bench ci-lane equiv-lane early-merge ci-top-early
+
+ci-model:
+	python3 -m pytest -q model
+
+# the bench on the RTL at every level, and the mutants at the top, where the bench runs whole
+ci-bench:
+	signoff run signoff/tdu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tdu_top
+	signoff run signoff/tdu_lane.toml --only lock,design,bench --out $(CI_OUT)/tdu_lane
+	signoff run signoff/tdu_merge.toml --only lock,design,bench --out $(CI_OUT)/tdu_merge
+
+# the top's early run needs no partition views, so its netlist is synthesized here with the
+# partitions as black boxes, and the views' paths point at nothing
+build/ci/tdu_top/1_2_yosys.v: $(RTL_FILES) constraints/tdu_top.sdc tools/synth.tcl
+	mkdir -p $(@D)/logs
+	DESIGN_NAME=tdu_top SYNTH_DIR=$(@D)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/tdu_top.sdc \
+	RTL_FILES="$(RTL_FILES)" SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) BLACKBOXES="$(BLOCKS_tdu_top)" \
+	MACRO_LIBS="" MACRO_LEFS="" $(SYNTH_CMD) > $(@D)/logs/1_2_synth.log 2>&1
+	cp $(@D)/synth/synth.v $@
+
+ci-top-early: build/ci/tdu_top/1_2_yosys.v
+	signoff run signoff/tdu_top.toml --early $< -D lane_views=build/ci/none -D merge_views=build/ci/none \
+	--out $(CI_OUT)/tdu_top.early
