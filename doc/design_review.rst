@@ -4,86 +4,101 @@ Design review
 The plan of Finfoot-TDU was reviewed against its requirements before design
 work, and again after the first specification. Each row gives a failing case
 that was shown on the plan, its severity, the fix now in the specification,
-and the test or run that covers it. A row marked planned has no passing test
-or run yet.
+and the test or run that covers it, with its result on the design as it
+stands. A row whose run is planned has no result yet.
 
 First review
 ------------
 
-==== ======== ============================================ ============================================ ===========================================
-id   severity failing case                                 fix                                          covered by
-==== ======== ============================================ ============================================ ===========================================
-R1   high     Two short returns in one slot in one context Call, return and exception packets are eight bench runs ``returns`` and ``workload``
-              need two stack operations a cycle, halving   bytes, so at most one stack operation starts (``FIGURE lane_beats_per_kcycle``), and the
-              the lane's rate, and the second return       per slot on average, and the lane takes one  lane's return-latency assertions
-              reaches the window after seven cycles.       slot a cycle while each eight bytes start at
-                                                           most two packets and give two records.
-R2   high     Strict timestamp order with staggered lane   Order by timestamp interval, so lanes drain  bench run ``staggered`` with the order
-              times lets only the oldest lane drain, and   in parallel between timestamps and an empty  check on every record
-              every lane falls to about half rate.         lane holds nobody back.
-R3   high     A window full of speculative records behind  Commit and cancel carry no count, and a      bench run ``specfull`` (lost commit, no
-              a lost or stalled commit stalls the lane for window full of speculative records commits  hang, flagged records)
-              good and holds ``trc_ready`` low.            them implicitly with a flag.
-R4   high     Cancelling 200 records over 16 contexts by   One checkpoint of every context's stack      bench runs ``cancel`` and ``specfull``, the
-              per-record pointers or a walk back misses    pointer, loaded by each commit packet and    lane's refill-stall assertion
-              the six-cycle bound.                         restored in one cycle, with refill from the
-                                                           SRAM on the next pop.
-R5   high     Trace-path state on ``hclk`` is lost by      Every trace-path register, counter and       bench runs ``resets``, ``slotmap`` and
-              ``hresetn`` alone, glitches through per-bit  status bit is in ``core_clk`` behind a       ``registers``
-              synchronizers, and counts too slowly.        handshake.
-R6   medium   A core reset that is released synchronously  Asynchronous synchronizer stages, and        bench run ``resets`` with its check that no
-              lets beats through for two edges after       ``trc_ready`` and ``cap_tvalid`` gated by    transfer completes in reset, and the top's
-              ``core_rst_n`` falls.                        the core reset.                              assertion
-R7   medium   An exception in every slot starves           A configuration access waits at most one     bench run ``vectors``
-              configuration writes of the vector table,    cycle, and the 64-bit entry is written in
-              and a lookup between the two word writes     one cycle from a held low word.
-              returns a torn entry.
-R8   high     The merge's clock tap at the root leaves     The merge is fed from the west level-1       H-tree tap report and the flat skew script
-              370 ps unshared on lane-to-merge paths, and  buffer, sharing root, trunk and split.       (planned)
-              skew reaches 107 ps.
-R9   medium   Utilization without macros under-sizes the   Utilization counts cells, taps and macros    utilization script on each routed
-              partitions against the sign-off figure.      over the core, and the outlines grow.        partition (planned)
-R10  medium   A merge tap padded with delay cells at SS    Taps are balanced with the tree's own        H-tree tap report at SS, TT and FF
-              arrives 32 ps early at FF.                   buffers and matched wire.                    (planned)
-R11  medium   SRAM clock power is above 2 mW per macro,    Each SRAM wrapper gates the macro clock with IR-drop runs at both levels with the top's
-              and feeding a partition over all its straps  its access enable, and each partition's drop via-stack feed points (planned)
-              hides the strap drop.                        is computed with the top's feed points.
-R12  medium   Four stacked regfiles leave too few M6 pin   Each merge macro column is split into two    placed merge with its pin sides checked and
-              slots on the merge's east edge.              pairs with a gap for the buses.              no global-route overflow (planned)
-R13  medium   Hold buffers on the merge's SRAM and record  SRAM clocks on an early branch and matched   hold-buffer share script at each level
-              inputs reach 15% of its cell area.           latencies.                                   (planned)
-==== ======== ============================================ ============================================ ===========================================
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+R1    high      Two short returns in one slot in one context  Call, return and exception packets are eight  Bench run returns passes at 1,000 slots per
+                need two stack operations a cycle, halving    bytes, so at most one stack operation starts  1,000 cycles, with the lane's return-latency
+                the lane's rate, and the second return        per slot on average, and the lane takes one   assertions. The workload run reads 992 and
+                reaches the window after seven cycles.        slot a cycle while each slot starts at most   is listed as open (a stack refill after a
+                                                              two packets and gives two records.            cancel and a commit beside two records each
+                                                                                                            cost a cycle).
+R2    high      Strict timestamp order with staggered lane    Order by timestamp interval, so lanes drain   Bench run staggered passes, with 8,882 order
+                times lets only the oldest lane drain, and    in parallel between timestamps and an empty   checks.
+                every lane falls to about half rate.          lane holds nobody back.
+R3    high      A window full of speculative records behind   Commit and cancel carry no count, and a       Bench run specfull passes (lost commit, no
+                a lost or stalled commit stalls the lane for  window full of speculative records commits    hang, flagged records).
+                good and holds trc_ready low.                 them implicitly with a flag.
+R4    high      Cancelling 200 records over 16 contexts by    One checkpoint of every context's stack       Bench runs cancel and specfull pass, with
+                per-record pointers or a walk back misses     pointer, loaded by each commit packet and     the lane's refill-stall assertion.
+                the six-cycle bound.                          restored in one cycle, with refill from the
+                                                              SRAM on the next pop.
+R5    high      Trace-path state on hclk is lost by hresetn   Every trace-path register, counter and        Bench runs resets, slotmap and registers
+                alone, glitches through per-bit               status bit is in core_clk behind a            pass.
+                synchronizers, and counts too slowly.         handshake.
+R6    medium    A core reset that is released synchronously   Asynchronous synchronizer stages, and         Bench run resets passes, with its pin check
+                lets beats through for two edges after        trc_ready and cap_tvalid gated by the core    that no transfer completes in reset, and the
+                core_rst_n falls.                             reset.                                        top's assertion.
+R7    medium    An exception in every slot starves            A configuration access waits at most one      Bench run vectors passes.
+                configuration writes of the vector table,     cycle, and the 64-bit entry is written in
+                and a lookup between the two word writes      one cycle from a held low word.
+                returns a torn entry.
+R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 47.9 ps of
+                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 32.5 ps at FF over 36,646
+                reaches 107 ps.                                                                             registers.
+R9    medium    Utilization without macros under-sizes the    Utilization counts cells, taps and macros     Utilization script on each routed partition:
+                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.1%, merge 52.0%, equal to the sign-
+                                                                                                            off figure.
+R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
+                arrives 32 ps early at FF.                    buffers and matched wire.                     9.9 ps at SS, 7.3 ps at TT and 5.8 ps at FF.
+R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Partition drop 0.62% (lane) and 0.72%
+                and feeding a partition over all its straps   its access enable, and each partition's drop  (merge) in sign-off. The top's drop with its
+                hides the strap drop.                         is computed with the top's feed points.       bump feed points, and the sum per rail, are
+                                                                                                            planned.
+R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro column is split into two     Pin-side and fresh global-route script on
+                slots on the merge's east edge.               pairs with a gap for the buses.               the routed merge: pins on their sides, no
+                                                                                                            overflow.
+R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.5%, merge
+                inputs reach 15% of its cell area.            latencies.                                    3.0%, top 6.4% of cell area.
+====  ========  ============================================  ============================================  ============================================
 
 Second review
 -------------
 
-==== ======== ============================================ ============================================ ===========================================
-id   severity failing case                                 fix                                          covered by
-==== ======== ============================================ ============================================ ===========================================
-S1   high     Lane time steps backwards (the traced chip   After 32 cycles in which no record can       bench run ``restart``
-              restarts): two lanes' branches each wait for leave, the head of the lowest-numbered
-              the other's older timestamp, and the merge   non-empty FIFO leaves regardless of order.
-              deadlocks.
-S2   high     A lane's older timestamp still waits in its  Each lane raises ``rec_hold`` while its      bench run ``hold``
-              speculation window while another lane's      window holds an unsent timestamp, and the
-              newer records leave, so timestamps leave out merge holds other lanes' newer records
-              of order.                                    back. After 16 stalled cycles the merge
-                                                           flushes the holding lane's speculation.
-S3   high     One idle stream of pads costs four cycles a  Pads at packet boundaries are skipped        bench run ``idle``
-              slot and cuts all four lanes to a quarter    without using a decode slot or a cycle.
-              rate through the shared ``trc_ready``.
-S4   medium   An implicit commit moves the stack           Only a commit packet loads the checkpoints.  bench run ``specfull``
-              checkpoints, so a later cancel restores a
-              pointer past cancelled calls.
-S5   medium   The asynchronously asserted core reset       One ordinary register follows each reset     bench run ``resets`` and the top's
-              gates ``trc_ready`` and ``cap_tvalid`` at    synchronizer, and every port gate and        assertion that no transfer completes in
-              any moment in the cycle, inside the          synchronous reset uses its output.           reset
-              neighbours' setup windows.
-==== ======== ============================================ ============================================ ===========================================
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+S1    high      Lane time steps backwards (the traced chip    After 32 cycles in which no record can        Bench run restart passes, with the deadlock
+                restarts): two lanes' branches each wait for  leave, the head of the lowest-numbered non-   reached in two paced episodes and each
+                the other's older timestamp, and the merge    empty FIFO leaves regardless of order.        release counted.
+                deadlocks.
+S2    high      A lane's older timestamp still waits in its   Each lane raises rec_hold while its window    Bench run hold passes, with 1,539 order
+                speculation window while another lane's       holds an unsent timestamp, and the merge      checks and a flush.
+                newer records leave, so timestamps leave out  holds other lanes' newer records back. After
+                of order.                                     16 stalled cycles the merge flushes the
+                                                              holding lane's speculation.
+S3    high      One idle stream of pads costs four cycles a   Pads at packet boundaries are skipped         Bench run idle passes at 1,000 slots per
+                slot and cuts all four lanes to a quarter     without using a decode slot or a cycle.       1,000 cycles on the three busy lanes.
+                rate through the shared trc_ready.
+S4    medium    An implicit commit moves the stack            Only a commit packet loads the checkpoints.   Bench run specfull passes.
+                checkpoints, so a later cancel restores a
+                pointer past cancelled calls.
+S5    medium    The asynchronously asserted core reset gates  One ordinary register follows each reset      Bench run resets passes, with the top's
+                trc_ready and cap_tvalid at any moment in     synchronizer, and every port gate and         assertion that no transfer completes in
+                the cycle, inside the neighbours' setup       synchronous reset uses its output.            reset.
+                windows.
+S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 64.6 ps at SS in
+                first synthesis, which widens the stack's     select, and the lane grows to 112.32 um.      sign-off; bench runs returns and cancel
+                top-of-stack select to 32 ways and halves                                                   pass.
+                each context's stack.
+====  ========  ============================================  ============================================  ============================================
 
 One further case did not hold. It assumed that the 530 ps trace input delay
 counts from the clock port, so that about 430 ps of hold delay would be
 needed on every trace input. The port budgets count from the mean clock
 arrival at the registers, so the input hold margin is the skew between the
-input registers and that mean, which the hold check at the fast corner
-covers.
+input registers and that mean. The routed top meets hold at the fast corner
+with 7.2 ps to spare on its own and 9.3 ps in flat timing, trace inputs
+included.
+
+Row S6 is a change of the architecture after the first synthesis, reviewed
+in the same way. The other changes that the specification makes to the plan
+(the rec_hold and rec_flush ports, the reset register after each
+synchronizer, address reconstruction in L5) are the fixes of rows S2, S5
+and R1.

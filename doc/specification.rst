@@ -16,13 +16,18 @@ verify from. This document gives the function, the structure and the sizes.
 Levels and sizes
 ----------------
 
-======== ============ ======== ======================= ===============
-level    module       copies   planned cells           SRAM macros
-======== ============ ======== ======================= ===============
-top      ``tdu_top``  1        10,000 of its own       none
-lane     ``tdu_lane`` 4        24,000 each             4 each
-merge    ``tdu_merge`` 1       18,000                  8
-======== ============ ======== ======================= ===============
+========= ============= ======== ================== ================== =============
+level     module        copies   planned cells      synthesized cells  SRAM macros
+========= ============= ======== ================== ================== =============
+top       ``tdu_top``   1        10,000 of its own  7,015 of its own   none
+lane      ``tdu_lane``  4        24,000 each        23,612 each        4 each
+merge     ``tdu_merge`` 1        18,000             19,363             8
+========= ============= ======== ================== ================== =============
+
+The synthesized counts are those of the project's synthesis at commit
+0fff314 (lane, 32 contexts) and 72e21ac (top and merge). The top's own logic
+and the merge stay at their synthesized sizes, which are the function's, and
+are not padded or cut to the plan's estimates.
 
 The number of contexts per lane, ``NUM_CONTEXTS`` in the package
 ``tdu_pkg``, sets the size of the lane. It may lie between 8 and 32 and is

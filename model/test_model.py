@@ -1,3 +1,4 @@
+import re
 import pytest
 
 from tdu_model import LaneDecoder, decode_lane, interval_violations, read_package
@@ -39,7 +40,7 @@ def test_package_sizes():
 
 
 def test_model_follows_package(tmp_path):
-    text = read_package.__defaults__[0].read_text().replace("NUM_CONTEXTS = 16", "NUM_CONTEXTS = 8")
+    text = re.sub(r"NUM_CONTEXTS = \d+", "NUM_CONTEXTS = 8", read_package.__defaults__[0].read_text())
     path = tmp_path / "tdu_pkg.sv"
     path.write_text(text)
     package = read_package(path)

@@ -9,13 +9,13 @@ placed on those views.
 Synthesis
 ---------
 
-=========  ======  =========  ====================  ==============================================
+=========  ======  =========  =====================  ==============================================
 Level      Cells   Registers  Area (um2, macros in)  Synthesis estimate
-=========  ======  =========  ====================  ==============================================
-lane       16,627  4,558      4,270.9               clock met with 0 ps to spare
-merge      19,363  6,336      5,420.5               clock met with 1 ps to spare
-top         7,015  2,118      26,252.3              clock missed by 64 ps, from ``core_rst_n`` to ``cap_tvalid``
-=========  ======  =========  ====================  ==============================================
+=========  ======  =========  =====================  ==============================================
+lane       16,627  4,558      4,270.9                clock met with 0 ps to spare
+merge      19,363  6,336      5,420.5                clock met with 1 ps to spare
+top         7,015  2,118      26,252.3               clock missed by 64 ps, from ``core_rst_n`` to ``cap_tvalid``
+=========  ======  =========  =====================  ==============================================
 
 The lane is 7,400 cells below the planned 24,000 at ``NUM_CONTEXTS`` = 16.
 SLVT cells stayed between 2.5% and 3.8% of the placed cells at every level, against the limit of 25%.
