@@ -3,14 +3,24 @@ CI_OUT = build/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-top-early
 
-ci: ci-model ci-bench ci-lane equiv-lane early-merge ci-top-early
+CI_STEPS = ci-model ci-bench ci-lane equiv-lane early-merge ci-top-early
+
+# every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-model:
 	python3 -m pytest -q model
 
-# the bench on the RTL at every level, and the mutants at the top, where the bench runs whole
+# the bench on the RTL at every level, and coverage and mutants at the top, where the bench runs whole
 ci-bench:
-	signoff run signoff/tdu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tdu_top
+	signoff run signoff/tdu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tdu_top
 	signoff run signoff/tdu_lane.toml --only lock,design,bench --out $(CI_OUT)/tdu_lane
 	signoff run signoff/tdu_merge.toml --only lock,design,bench --out $(CI_OUT)/tdu_merge
 
