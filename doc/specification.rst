@@ -390,6 +390,74 @@ status bits are sticky in ``core_clk`` and cleared by writing 1. Only the
 pending level, status AND enable, is synchronized to ``hclk`` and drives
 ``irq``.
 
+Floorplan
+---------
+
+Every outline lies on a grid of 1.728 um in x and 8.64 um in y, where the
+placement sites, the rows and the M4 to M7 tracks of ASAP7 meet, so that the
+partitions' pins and free M6 tracks fall on the top's tracks in every copy.
+Utilization is standard cells, taps and macros over the core area, as the
+design-area report and the sign-off figure count it, and is measured on the
+routed layout.
+
+============ ================== ============== ===================
+level        die (um)           utilization    routed
+============ ================== ============== ===================
+lane         112.32 x 112.32    54%            53.1%
+merge        83.70 x 150.93     52%            52.0%
+top          328.32 x 250.56    not set        not applicable
+============ ================== ============== ===================
+
+The routed lane holds 6,601 um2 (1,625 um2 of it the four SRAMs), so 54%
+needs a core of 12,224 um2, 110.6 um square. On the grid the die is 112.32
+um square with a core of 111.24 um, which gives 53.3%. The next width down
+would give 54.2% and leave no room for an ECO. The merge's height is set by
+two macro columns of four regfiles with a 15 um gap at mid-height, and its
+routed 6,446 um2 at 52% give a core 82.6 um wide.
+
+The lanes sit in the four corners, the east pair mirrored (MY), with their
+macros along their outer edges and their pins on the edge that faces the
+centre column. The merge sits at the centre between x = 122.69 and 206.39
+um and y = 51.84 and 202.77 um. The two plain channels between the lanes and
+the merge are 10.37 and 9.61 um wide (at most 12 um). The middle regions
+between the south and north lanes are 25.92 um high and hold the trace input
+stages (west) and the capture output stage (east). The region south of the
+merge holds the AHB-Lite interface, the handshake, the core-side registers,
+the counters and the clock root, and the region north of it the last trace
+stage of the north lanes. The top computes these positions from the
+partitions' abstracts.
+
+Partitions route on M1 to M6 and leave every third M6 track free, and their
+abstracts open those tracks to the top. The top routes signals up to M7, and
+M8 and M9 carry its power grid, which reaches the partitions' M6 straps.
+
+Clock tree
+----------
+
+``core_clk`` enters on the south edge at the centre. A root buffer in the
+south region drives an M7 trunk north over the merge to the die centre,
+where it splits on the top's M6 tracks to a level-1 buffer in each vertical
+channel at mid-height. Each level-1 buffer drives level-2 buffers at matched
+distance, one for each partition clock pin and for each group of the top's
+registers, the same number on each side. The merge's clock pin, at
+mid-height of its west edge, hangs on the west level-1 buffer, so root,
+trunk and split are shared by every partition. The taps are balanced with
+the tree's own buffers and matched wire at the typical corner.
+
+Inside each partition the SRAM clock pins hang on an early branch that
+reaches them 30 to 70 ps before the registers, which saves hold buffers on
+the SRAM inputs. The partitions' own trees have a mean latency of 217 ps
+(lane) and 201 ps (merge) at SS, and the top's registers are padded to the
+middle of those delays.
+
+============================================= ============ ==============
+budget                                        limit        first routed top
+============================================= ============ ==============
+insertion, root to any flop, SS               600 ps       395 ps
+skew across the hierarchy, SS                 100 ps       48 ps
+H-tree tap spread, SS, TT and FF              20 ps        9.9, 7.3, 5.8 ps
+============================================= ============ ==============
+
 Clocks and resets
 -----------------
 
