@@ -85,3 +85,82 @@ reason = "outside pins, asynchronous to both clocks; asserted at once and releas
 module = "tdu_core_regs"
 text = ["default: begin"]
 reason = "the handshake state uses five of its eight codes, and no input leads to the others"
+
+# supply bumps
+# Each rail's bumps stand 43.2 um apart on crossings of its own M8 and M9 straps, staggered against
+# the other rail's. Five points a bump cover the 16 um of strap under its pad.
+[power]
+sources.VDD = [
+  ["M9", 28.8, 21.6], ["M9", 28.8, 25.2], ["M9", 28.8, 28.8], ["M9", 28.8, 32.4], ["M9", 28.8, 36],
+  ["M9", 72, 21.6], ["M9", 72, 25.2], ["M9", 72, 28.8], ["M9", 72, 32.4], ["M9", 72, 36],
+  ["M9", 115.2, 21.6], ["M9", 115.2, 25.2], ["M9", 115.2, 28.8], ["M9", 115.2, 32.4], ["M9", 115.2, 36],
+  ["M9", 158.4, 21.6], ["M9", 158.4, 25.2], ["M9", 158.4, 28.8], ["M9", 158.4, 32.4], ["M9", 158.4, 36],
+  ["M9", 201.6, 21.6], ["M9", 201.6, 25.2], ["M9", 201.6, 28.8], ["M9", 201.6, 32.4], ["M9", 201.6, 36],
+  ["M9", 244.8, 21.6], ["M9", 244.8, 25.2], ["M9", 244.8, 28.8], ["M9", 244.8, 32.4], ["M9", 244.8, 36],
+  ["M9", 288, 21.6], ["M9", 288, 25.2], ["M9", 288, 28.8], ["M9", 288, 32.4], ["M9", 288, 36],
+  ["M9", 28.8, 64.8], ["M9", 28.8, 68.4], ["M9", 28.8, 72], ["M9", 28.8, 75.6], ["M9", 28.8, 79.2],
+  ["M9", 72, 64.8], ["M9", 72, 68.4], ["M9", 72, 72], ["M9", 72, 75.6], ["M9", 72, 79.2],
+  ["M9", 115.2, 64.8], ["M9", 115.2, 68.4], ["M9", 115.2, 72], ["M9", 115.2, 75.6], ["M9", 115.2, 79.2],
+  ["M9", 158.4, 64.8], ["M9", 158.4, 68.4], ["M9", 158.4, 72], ["M9", 158.4, 75.6], ["M9", 158.4, 79.2],
+  ["M9", 201.6, 64.8], ["M9", 201.6, 68.4], ["M9", 201.6, 72], ["M9", 201.6, 75.6], ["M9", 201.6, 79.2],
+  ["M9", 244.8, 64.8], ["M9", 244.8, 68.4], ["M9", 244.8, 72], ["M9", 244.8, 75.6], ["M9", 244.8, 79.2],
+  ["M9", 288, 64.8], ["M9", 288, 68.4], ["M9", 288, 72], ["M9", 288, 75.6], ["M9", 288, 79.2],
+  ["M9", 28.8, 108], ["M9", 28.8, 111.6], ["M9", 28.8, 115.2], ["M9", 28.8, 118.8], ["M9", 28.8, 122.4],
+  ["M9", 72, 108], ["M9", 72, 111.6], ["M9", 72, 115.2], ["M9", 72, 118.8], ["M9", 72, 122.4],
+  ["M9", 115.2, 108], ["M9", 115.2, 111.6], ["M9", 115.2, 115.2], ["M9", 115.2, 118.8], ["M9", 115.2, 122.4],
+  ["M9", 158.4, 108], ["M9", 158.4, 111.6], ["M9", 158.4, 115.2], ["M9", 158.4, 118.8], ["M9", 158.4, 122.4],
+  ["M9", 201.6, 108], ["M9", 201.6, 111.6], ["M9", 201.6, 115.2], ["M9", 201.6, 118.8], ["M9", 201.6, 122.4],
+  ["M9", 244.8, 108], ["M9", 244.8, 111.6], ["M9", 244.8, 115.2], ["M9", 244.8, 118.8], ["M9", 244.8, 122.4],
+  ["M9", 288, 108], ["M9", 288, 111.6], ["M9", 288, 115.2], ["M9", 288, 118.8], ["M9", 288, 122.4],
+  ["M9", 28.8, 151.2], ["M9", 28.8, 154.8], ["M9", 28.8, 158.4], ["M9", 28.8, 162], ["M9", 28.8, 165.6],
+  ["M9", 72, 151.2], ["M9", 72, 154.8], ["M9", 72, 158.4], ["M9", 72, 162], ["M9", 72, 165.6],
+  ["M9", 115.2, 151.2], ["M9", 115.2, 154.8], ["M9", 115.2, 158.4], ["M9", 115.2, 162], ["M9", 115.2, 165.6],
+  ["M9", 158.4, 151.2], ["M9", 158.4, 154.8], ["M9", 158.4, 158.4], ["M9", 158.4, 162], ["M9", 158.4, 165.6],
+  ["M9", 201.6, 151.2], ["M9", 201.6, 154.8], ["M9", 201.6, 158.4], ["M9", 201.6, 162], ["M9", 201.6, 165.6],
+  ["M9", 244.8, 151.2], ["M9", 244.8, 154.8], ["M9", 244.8, 158.4], ["M9", 244.8, 162], ["M9", 244.8, 165.6],
+  ["M9", 288, 151.2], ["M9", 288, 154.8], ["M9", 288, 158.4], ["M9", 288, 162], ["M9", 288, 165.6],
+  ["M9", 28.8, 194.4], ["M9", 28.8, 198], ["M9", 28.8, 201.6], ["M9", 28.8, 205.2], ["M9", 28.8, 208.8],
+  ["M9", 72, 194.4], ["M9", 72, 198], ["M9", 72, 201.6], ["M9", 72, 205.2], ["M9", 72, 208.8],
+  ["M9", 115.2, 194.4], ["M9", 115.2, 198], ["M9", 115.2, 201.6], ["M9", 115.2, 205.2], ["M9", 115.2, 208.8],
+  ["M9", 158.4, 194.4], ["M9", 158.4, 198], ["M9", 158.4, 201.6], ["M9", 158.4, 205.2], ["M9", 158.4, 208.8],
+  ["M9", 201.6, 194.4], ["M9", 201.6, 198], ["M9", 201.6, 201.6], ["M9", 201.6, 205.2], ["M9", 201.6, 208.8],
+  ["M9", 244.8, 194.4], ["M9", 244.8, 198], ["M9", 244.8, 201.6], ["M9", 244.8, 205.2], ["M9", 244.8, 208.8],
+  ["M9", 288, 194.4], ["M9", 288, 198], ["M9", 288, 201.6], ["M9", 288, 205.2], ["M9", 288, 208.8],
+]
+sources.VSS = [
+  ["M9", 47.2, 40], ["M9", 47.2, 43.6], ["M9", 47.2, 47.2], ["M9", 47.2, 50.8], ["M9", 47.2, 54.4],
+  ["M9", 90.4, 40], ["M9", 90.4, 43.6], ["M9", 90.4, 47.2], ["M9", 90.4, 50.8], ["M9", 90.4, 54.4],
+  ["M9", 133.6, 40], ["M9", 133.6, 43.6], ["M9", 133.6, 47.2], ["M9", 133.6, 50.8], ["M9", 133.6, 54.4],
+  ["M9", 176.8, 40], ["M9", 176.8, 43.6], ["M9", 176.8, 47.2], ["M9", 176.8, 50.8], ["M9", 176.8, 54.4],
+  ["M9", 220, 40], ["M9", 220, 43.6], ["M9", 220, 47.2], ["M9", 220, 50.8], ["M9", 220, 54.4],
+  ["M9", 263.2, 40], ["M9", 263.2, 43.6], ["M9", 263.2, 47.2], ["M9", 263.2, 50.8], ["M9", 263.2, 54.4],
+  ["M9", 306.4, 40], ["M9", 306.4, 43.6], ["M9", 306.4, 47.2], ["M9", 306.4, 50.8], ["M9", 306.4, 54.4],
+  ["M9", 47.2, 83.2], ["M9", 47.2, 86.8], ["M9", 47.2, 90.4], ["M9", 47.2, 94], ["M9", 47.2, 97.6],
+  ["M9", 90.4, 83.2], ["M9", 90.4, 86.8], ["M9", 90.4, 90.4], ["M9", 90.4, 94], ["M9", 90.4, 97.6],
+  ["M9", 133.6, 83.2], ["M9", 133.6, 86.8], ["M9", 133.6, 90.4], ["M9", 133.6, 94], ["M9", 133.6, 97.6],
+  ["M9", 176.8, 83.2], ["M9", 176.8, 86.8], ["M9", 176.8, 90.4], ["M9", 176.8, 94], ["M9", 176.8, 97.6],
+  ["M9", 220, 83.2], ["M9", 220, 86.8], ["M9", 220, 90.4], ["M9", 220, 94], ["M9", 220, 97.6],
+  ["M9", 263.2, 83.2], ["M9", 263.2, 86.8], ["M9", 263.2, 90.4], ["M9", 263.2, 94], ["M9", 263.2, 97.6],
+  ["M9", 306.4, 83.2], ["M9", 306.4, 86.8], ["M9", 306.4, 90.4], ["M9", 306.4, 94], ["M9", 306.4, 97.6],
+  ["M9", 47.2, 126.4], ["M9", 47.2, 130], ["M9", 47.2, 133.6], ["M9", 47.2, 137.2], ["M9", 47.2, 140.8],
+  ["M9", 90.4, 126.4], ["M9", 90.4, 130], ["M9", 90.4, 133.6], ["M9", 90.4, 137.2], ["M9", 90.4, 140.8],
+  ["M9", 133.6, 126.4], ["M9", 133.6, 130], ["M9", 133.6, 133.6], ["M9", 133.6, 137.2], ["M9", 133.6, 140.8],
+  ["M9", 176.8, 126.4], ["M9", 176.8, 130], ["M9", 176.8, 133.6], ["M9", 176.8, 137.2], ["M9", 176.8, 140.8],
+  ["M9", 220, 126.4], ["M9", 220, 130], ["M9", 220, 133.6], ["M9", 220, 137.2], ["M9", 220, 140.8],
+  ["M9", 263.2, 126.4], ["M9", 263.2, 130], ["M9", 263.2, 133.6], ["M9", 263.2, 137.2], ["M9", 263.2, 140.8],
+  ["M9", 306.4, 126.4], ["M9", 306.4, 130], ["M9", 306.4, 133.6], ["M9", 306.4, 137.2], ["M9", 306.4, 140.8],
+  ["M9", 47.2, 169.6], ["M9", 47.2, 173.2], ["M9", 47.2, 176.8], ["M9", 47.2, 180.4], ["M9", 47.2, 184],
+  ["M9", 90.4, 169.6], ["M9", 90.4, 173.2], ["M9", 90.4, 176.8], ["M9", 90.4, 180.4], ["M9", 90.4, 184],
+  ["M9", 133.6, 169.6], ["M9", 133.6, 173.2], ["M9", 133.6, 176.8], ["M9", 133.6, 180.4], ["M9", 133.6, 184],
+  ["M9", 176.8, 169.6], ["M9", 176.8, 173.2], ["M9", 176.8, 176.8], ["M9", 176.8, 180.4], ["M9", 176.8, 184],
+  ["M9", 220, 169.6], ["M9", 220, 173.2], ["M9", 220, 176.8], ["M9", 220, 180.4], ["M9", 220, 184],
+  ["M9", 263.2, 169.6], ["M9", 263.2, 173.2], ["M9", 263.2, 176.8], ["M9", 263.2, 180.4], ["M9", 263.2, 184],
+  ["M9", 306.4, 169.6], ["M9", 306.4, 173.2], ["M9", 306.4, 176.8], ["M9", 306.4, 180.4], ["M9", 306.4, 184],
+  ["M9", 47.2, 212.8], ["M9", 47.2, 216.4], ["M9", 47.2, 220], ["M9", 47.2, 223.6], ["M9", 47.2, 227.2],
+  ["M9", 90.4, 212.8], ["M9", 90.4, 216.4], ["M9", 90.4, 220], ["M9", 90.4, 223.6], ["M9", 90.4, 227.2],
+  ["M9", 133.6, 212.8], ["M9", 133.6, 216.4], ["M9", 133.6, 220], ["M9", 133.6, 223.6], ["M9", 133.6, 227.2],
+  ["M9", 176.8, 212.8], ["M9", 176.8, 216.4], ["M9", 176.8, 220], ["M9", 176.8, 223.6], ["M9", 176.8, 227.2],
+  ["M9", 220, 212.8], ["M9", 220, 216.4], ["M9", 220, 220], ["M9", 220, 223.6], ["M9", 220, 227.2],
+  ["M9", 263.2, 212.8], ["M9", 263.2, 216.4], ["M9", 263.2, 220], ["M9", 263.2, 223.6], ["M9", 263.2, 227.2],
+  ["M9", 306.4, 212.8], ["M9", 306.4, 216.4], ["M9", 306.4, 220], ["M9", 306.4, 223.6], ["M9", 306.4, 227.2],
+]
