@@ -62,6 +62,7 @@ placeholder power are estimates.
 | `doc/specification.rst` | function, structure, sizes, clocks, resets and test |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet, to verify from |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the runs that cover them |
+| `doc/integration.rst` | what the chip must provide around the block, and the hand-off views |
 | `runs/runs.rst` | the table of runs and their records |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools and their versions |
 
