@@ -24,6 +24,8 @@ top, first         placement        -257.5      -16,232    -3.9        1 edge   
 top, fixed RTL     placement        0 (+7.6)    0          -4.3        1 edge         10,696       --     309.1 x 219.2 um
 top, scratch view  routed           +114.5      0          +6.7        1 edge         14,177       0      343.9 x 250.6 um
 top, routed views  routed           +128.2      0          +7.2        1 edge         14,358       1      328.3 x 250.6 um
+top, final views   routed           +128.2      0          +7.2        1 edge         14,358       1      328.3 x 250.6 um
+top, sign-off      sign-off         +115.5      0          +4.5        --             14,358       1      328.3 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -34,6 +36,8 @@ placement checks failing on a damaged input.
 The top's later runs are recorded in ``top_placement_second.rst``, ``top_htree.rst`` and
 ``top_routed.rst``; the first routed top rests on partition views written in its scratch folder,
 the second on the partitions' own routed views.
+The top on the partitions' final views, with its grid kept inside the die and its sign-off run, is
+recorded in ``top_signoff.rst``.
 The partitions' routed rows give hold at the fast corner and the overflow at the end of the flow's
 own global route; the sign-off rows give the sign-off command's figures.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in

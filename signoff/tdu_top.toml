@@ -164,3 +164,8 @@ sources.VSS = [
   ["M9", 263.2, 212.8], ["M9", 263.2, 216.4], ["M9", 263.2, 220], ["M9", 263.2, 223.6], ["M9", 263.2, 227.2],
   ["M9", 306.4, 212.8], ["M9", 306.4, 216.4], ["M9", 306.4, 220], ["M9", 306.4, 223.6], ["M9", 306.4, 227.2],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the AHB-Lite slave ignores burst and protection, and tells NONSEQ and SEQ transfers apart by nothing, so htrans[1] alone marks a transfer"

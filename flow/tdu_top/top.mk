@@ -2,7 +2,7 @@ top_build = build/tdu_top
 top_blocks = $(top_build)/blocks
 top_flow = $(call flow,tdu_top)
 
-.PHONY: top-views top-cts top-route top-final top-timing top-taps top-flat top-picture
+.PHONY: top-views top-cts top-route top-final top-timing top-taps top-flat top-drop top-picture
 
 # the partitions' views as they stood when the top was started, so that a partition run in the
 # meantime leaves the top's stages consistent
@@ -69,6 +69,12 @@ top-flat:
 	SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc && )) true
 	test `grep -c '^PASS timing' $(flat_dir)/timing.txt` -eq 4
 	test `grep -c '^PASS' $(flat_dir)/clock.txt` -eq 4
+
+# static drop across the levels, the top's at each partition plus the partition's own, per rail,
+# from every level's whole sign-off run
+top-drop:
+	python3 scripts/check_ir_levels.py build/signoff/tdu_top --block 'u_lane*=build/signoff/tdu_lane' \
+	--block u_merge=build/signoff/tdu_merge
 
 # the top's layout picture
 top-picture: runs/tdu_top.png
