@@ -333,9 +333,14 @@ def case_staggered(protocol):
         stream = Stream(protocol, seed=4100 + lane)
         stream.sync(junk_bytes(generator, 2 * lane + 1))
         stream.commit()
+        if lane == 0:
+            # a window of nine timestamps that a cancel removes
+            for number in range(9):
+                stream.timestamp(0x2000_0040_0000 + number)
+            stream.cancel()
         stamps = stamp_schedule(8 + lane * interval // 4, interval, 1180)
         Traffic(stream, (), [0, 1, 2, 3, protocol.contexts + 1 if protocol.contexts < 31 else 4],
-                rate=0.9, stamps=stamps, base_time=0x40_0000, cancels=False).run(1190)
+                rate=0.9, stamps=stamps, base_time=0x2000_0040_0000, cancels=False).run(1190)
         stream.commit()
         streams.append(stream)
     return dict(streams=streams)
@@ -451,7 +456,7 @@ def context_sweep(stream, generator):
     generator.shuffle(contexts)
     for number in contexts:
         stream.context(number)
-        stream.branch(((number + 1) << 40) | (generator.randrange(1 << 20) << 2), 6)
+        stream.branch((((number + 1) ^ 0x2) << 40) | (generator.randrange(1 << 20) << 2), 6)
         stream.call()
         stream.call()
     stream.commit()
@@ -477,6 +482,18 @@ def case_cancel(protocol):
 
     stream = Stream(protocol, seed=6000)
     stream.sync(b"\x0c\x0d")
+    stream.commit()
+
+    # an error header in byte 6 with a sync straight after it, then a sync
+    # pattern inside a timestamp whose last byte is an error header, which
+    # must not align the lane
+    stream.align()
+    stream.pads(6)
+    stream.error(0x03)
+    stream.align()
+    stream.timestamp(0x010000, 3)
+    stream.pads(6)
+    stream.error(0x80, bytes([0x21, 0x44, 0x83, 0x21, 0x48]))
     stream.commit()
     stream.context(1)
     stream.align()
@@ -618,6 +635,7 @@ def case_restart(protocol):
     episodes = [
         dict(lanes=(0, 1), rising=1000, steps=(5, 6), releases=1),
         dict(lanes=(2, 3), rising=2000, steps=(21, 20), releases=2),
+        dict(lanes=(1, 2), rising=3000, steps=(40, 41), releases=1),
     ]
     streams = []
     for lane in range(4):

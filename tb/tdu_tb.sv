@@ -540,6 +540,18 @@ module tdu_tb;
       ahb.check(low_addr, second_low, $sformatf("vector entry of lane %0d, new low word", k));
       ahb.check(low_addr + 16'h4, second_high, $sformatf("vector entry of lane %0d, new high word", k));
     end
+
+    // each lane holds its own low word across accesses to the other lanes
+    for (int k = 0; k < 4; k++)
+      ahb.write(ADDR_VECTORS + 16'(16'h400 * k + 8 * (11 + k)), 32'hC0DE_0000 | (k << 8));
+    for (int k = 0; k < 4; k++)
+      ahb.write(ADDR_VECTORS + 16'(16'h400 * k + 8 * (11 + k) + 4), 32'h0000_7700 | k);
+    for (int k = 0; k < 4; k++) begin
+      ahb.check(ADDR_VECTORS + 16'(16'h400 * k + 8 * (11 + k)), 32'hC0DE_0000 | (k << 8),
+                $sformatf("vector entry of lane %0d, low word written between other lanes' words", k));
+      ahb.check(ADDR_VECTORS + 16'(16'h400 * k + 8 * (11 + k) + 4), 32'h0000_7700 | k,
+                $sformatf("vector entry of lane %0d, high word written between other lanes' words", k));
+    end
   endtask
 
   // resets
@@ -720,7 +732,7 @@ module tdu_tb;
   // releases counted by the end, and the records of each lane before the
   // close and at the end.
   localparam int STEP_FIELDS = 12;
-  localparam int RESTART_EPISODES = 2;
+  localparam int RESTART_EPISODES = 3;
   localparam int SETTLE_CYCLES = 64;
   localparam int RELEASE_CYCLES = 32;
 
@@ -881,6 +893,9 @@ module tdu_tb;
       check_status(status, releases);
       if (test_name == "hold" && !status[9])
         fail("no flush requested in the hold case, so the hold never ended by a flush");
+      if (test_name == "staggered" && status[9:8] != 2'b00)
+        fail($sformatf("IRQ_STATUS %08h, a flush or release in a case whose timestamps rise and are committed at once",
+                       status));
     end
   endtask
 
