@@ -168,4 +168,4 @@ sources.VSS = [
 [[allow]]
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
-reason = "the AHB-Lite slave ignores burst and protection, and tells NONSEQ and SEQ transfers apart by nothing, so htrans[1] alone marks a transfer"
+reason = "the AHB-Lite slave ignores burst and protection, and treats NONSEQ and SEQ alike, so htrans[1] alone marks a transfer"

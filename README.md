@@ -11,8 +11,8 @@ and one hardened merge (`tdu_merge`), with 24 SRAM macros in all.
 
 The design is not signed off. Every level is routed to GDS, and the lane
 and merge pass every sign-off check but the mutant score. The lane's
-throughput is 992 slots per 1,000 cycles against 1,000, and the top has not
-had a whole sign-off run. The open items are listed in `signoff/pending`.
+throughput is 992 slots per 1,000 cycles against 1,000, and the top's
+first whole sign-off run fails on the items listed there. The open items are listed in `signoff/pending`.
 
 ## Levels
 
@@ -35,24 +35,23 @@ gave 16,627 lane cells against the planned 24,000 (`runs/contexts.rst`).
 | fabric clock and scan shift | 200 MHz, 100 MHz | met, top alone +690.9 ps setup in shift | routed top alone |
 | lane utilization, routed | 54% | 53.1% | lane sign-off |
 | merge utilization, routed | 52% | 52.0% | merge sign-off |
-| top plain channels | at most 12 um | TOP_CHANNELS | routed top |
+| top plain channels | at most 12 um | 10.37 and 9.61 um | routed top |
 | clock insertion, root to any flop | at most 600 ps | 394.7 ps at SS, 239.8 ps at FF | flat timing of the routed top |
 | clock skew across the hierarchy | at most 100 ps | 47.9 ps at SS, 32.5 ps at FF | flat timing of the routed top |
 | H-tree tap arrivals | within 20 ps | 9.9 ps SS, 7.3 ps TT, 5.8 ps FF | tap report of the routed top |
 | hold buffers, share of cell area | under 10% | lane 0.5%, merge 3.0%, top 6.4% | own script on each routed level |
 | SLVT cells | at most 25% | lane 2.7%, merge 2.9%, top 3.2% | own script on each routed level |
-| static IR drop per rail | 3% in all (top 2%, partitions 1%) | lane 0.62%, merge 0.72%, top not yet measured | partition sign-off |
+| static IR drop per rail | 3% in all (top 2%, partitions 1%) | lane 0.62%, merge 0.72%, top 1.95% VDD and 2.25% VSS (open); worst sum 2.98% | sign-off of each level, `runs/top_signoff.rst` |
 | lane throughput (`lane_beats_per_kcycle`) | at least 1000 | 992, open | bench workload run |
 | return packet to window | at most 6 cycles | held by the lane's assertions in every bench run | bench |
 | trace pins to farthest lane | at most 4 cycles | held by the top's assertion in every bench run | bench |
 | coverage, lines and branches | 90% | 99.5% and 99.5% | top bench, coverage check |
 | mutants caught | 85% and 70% | top 97% and 85%; lane 73%, merge 80%, open | sign-off mutants check |
-| sign-off | SIGNOFF PASS at every level | lane and merge FAIL on mutants alone; top not yet run whole | `signoff run` |
+| sign-off | SIGNOFF PASS at every level | lane and merge FAIL on mutants alone; top FAIL on structure, one router marker, VSS drop, the partitions' verdicts and its record row | `signoff run`, `runs/signoff_partitions.rst`, `runs/top_signoff.rst` |
 
 The partition figures come from their whole sign-off runs at commit 862eeea
-(`runs/signoff_partitions.rst`); the top's from its routed run on the
-partitions' routed views (`runs/top_routed.rst`), which is not yet a whole
-sign-off run. Figures that rest on the SRAMs' typical-only timing and
+(`runs/signoff_partitions.rst`), and the top's from its rebuild on the
+partitions' final views and its whole sign-off run (`runs/top_signoff.rst`). Figures that rest on the SRAMs' typical-only timing and
 placeholder power are estimates.
 
 ## Documents
