@@ -5,6 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/verification.mk
 include flow/ci.mk
+include flow/signoff.mk
 
 RTL_PACKAGES = rtl/tdu_pkg.sv $(filter-out rtl/tdu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -1,0 +1,26 @@
+# every level from a clean checkout to GDS, each sign-off run whole and one at a time, then the
+# project's own scripts; every step runs, and the last line counts the misses
+SIGNOFF_STEPS = final-lane final-report-lane views-lane owncheck-lane signoff-lane \
+	final-merge final-report-merge views-merge owncheck-merge signoff-merge \
+	top-final top-taps top-flat owncheck-top signoff-top top-drop \
+	scan-shift-lane scan-shift-merge scan-shift-top reset-x-top
+
+.PHONY: signoff signoff-lane signoff-merge signoff-top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-lane:
+	signoff run signoff/tdu_lane.toml --out build/signoff/tdu_lane
+
+signoff-merge:
+	signoff run signoff/tdu_merge.toml --out build/signoff/tdu_merge
+
+signoff-top:
+	signoff run signoff/tdu_top.toml --out build/signoff/tdu_top

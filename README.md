@@ -12,7 +12,8 @@ and one hardened merge (`tdu_merge`), with 24 SRAM macros in all.
 The design is not signed off. Every level is routed to GDS, and the lane
 and merge pass every sign-off check but the mutant score. The lane's
 throughput is 992 slots per 1,000 cycles against 1,000, and the top's
-first whole sign-off run fails on the items listed there. The open items are listed in `signoff/pending`.
+first whole sign-off run fails on the items listed there. The open items
+are listed in `signoff/pending`.
 
 ## Levels
 
@@ -51,8 +52,9 @@ gave 16,627 lane cells against the planned 24,000 (`runs/contexts.rst`).
 
 The partition figures come from their whole sign-off runs at commit 862eeea
 (`runs/signoff_partitions.rst`), and the top's from its rebuild on the
-partitions' final views and its whole sign-off run (`runs/top_signoff.rst`). Figures that rest on the SRAMs' typical-only timing and
-placeholder power are estimates.
+partitions' final views and its whole sign-off run (`runs/top_signoff.rst`).
+Figures that rest on the SRAMs' typical-only timing and placeholder power
+are estimates.
 
 ## Documents
 
@@ -75,8 +77,15 @@ It runs the reference model's unit tests, the bench on the RTL under the
 sign-off command (`signoff run --only lock,design,bench` at every level),
 the lane's flow through global placement with its constraint, floorplan and
 scan checks, equivalence of that netlist with the RTL, and
-`signoff run --early` at every level. `make signoff` rebuilds every level to
-GDS and runs the whole sign-off.
+`signoff run --early` at every level, and ends with a count of its steps.
+
+`make signoff` rebuilds every level to GDS, runs the whole sign-off of the
+lane, the merge and the top one at a time, and then the project's own
+scripts (tap spread, flat timing with insertion and skew, hold-buffer and
+SLVT shares, utilization, IR drop summed over the levels, scan shift and the
+four-state reset run). It takes about three hours. The figures above come
+from its stage targets run one by one; the whole command has not yet been
+run in one piece.
 
 The repository needs the installed `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
