@@ -25,7 +25,7 @@ merge     ``tdu_merge`` 1        18,000             19,363             8
 ========= ============= ======== ================== ================== =============
 
 The synthesized counts are those of the project's synthesis at commit
-0fff314 (lane, 32 contexts) and 72e21ac (top and merge). The top's own logic
+5801a82 (lane, 32 contexts) and 72e21ac (top and merge). The top's own logic
 and the merge stay at their synthesized sizes, which are the function's, and
 are not padded or cut to the plan's estimates.
 

@@ -19,8 +19,8 @@ are listed in `signoff/pending`.
 
 | level | contexts | synthesized cells | placed utilization | placed setup slack, SS, func | run |
 |---|---|---|---|---|---|
-| `tdu_lane` | 32 | 23,612 | 52% | +109.8 ps | lane final flow at 862eeea, `runs/partition_outlines.rst` |
-| `tdu_merge` | | 19,363 | 50% | +141.1 ps | merge final flow at 862eeea, `runs/partition_routing.rst` |
+| `tdu_lane` | 32 | 23,612 | 52% | +109.8 ps | lane final flow at f15aba5, `runs/partition_outlines.rst` |
+| `tdu_merge` | | 19,363 | 50% | +141.1 ps | merge final flow at f15aba5, `runs/partition_routing.rst` |
 | `tdu_top` | | 7,015 of its own | 309.1 x 219.2 um die | +7.6 ps | top placement after the capture fix, `runs/top_placement_second.rst` |
 
 Placed slack is taken with ideal clocks. The number of contexts per lane
@@ -50,7 +50,7 @@ gave 16,627 lane cells against the planned 24,000 (`runs/contexts.rst`).
 | mutants caught | 85% and 70% | top 97% and 85%; lane 73%, merge 80%, open | sign-off mutants check |
 | sign-off | SIGNOFF PASS at every level | lane and merge FAIL on mutants alone; top FAIL on structure, one router marker, VSS drop, the partitions' verdicts and its record row | `signoff run`, `runs/signoff_partitions.rst`, `runs/top_signoff.rst` |
 
-The partition figures come from their whole sign-off runs at commit 862eeea
+The partition figures come from their whole sign-off runs at commit f15aba5
 (`runs/signoff_partitions.rst`), and the top's from its rebuild on the
 partitions' final views and its whole sign-off run (`runs/top_signoff.rst`).
 Figures that rest on the SRAMs' typical-only timing and placeholder power
