@@ -47,13 +47,18 @@ R9    medium    Utilization without macros under-sizes the    Utilization counts
                                                                                                             off figure.
 R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
                 arrives 32 ps early at FF.                    buffers and matched wire.                     9.9 ps at SS, 7.3 ps at TT and 5.8 ps at FF.
-R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Partition drop 0.62% (lane) and 0.72%
-                and feeding a partition over all its straps   its access enable, and each partition's drop  (merge) in sign-off. The top's drop with its
-                hides the strap drop.                         is computed with the top's feed points.       bump feed points, and the sum per rail, are
-                                                                                                            planned.
+R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, and
+                and feeding a partition over all its straps   its access enable, and each partition's drop  the top 1.95% on VDD and 2.25% on VSS with
+                hides the strap drop.                         is computed with the top's feed points.       its bumps 43.2 um apart, which misses the
+                                                                                                            top's 2.0% and is open. Every sum of the
+                                                                                                            top's drop and a partition's stays within 3%
+                                                                                                            (2.98% at the merge's VSS).
 R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro column is split into two     Pin-side and fresh global-route script on
                 slots on the merge's east edge.               pairs with a gap for the buses.               the routed merge: pins on their sides, no
-                                                                                                            overflow.
+                                                                                                            overflow. At the top one router marker
+                                                                                                            remains where a wire meets a merge M6 pin
+                                                                                                            under the abstract's obstruction, and is
+                                                                                                            open.
 R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.5%, merge
                 inputs reach 15% of its cell area.            latencies.                                    3.0%, top 6.4% of cell area.
 ====  ========  ============================================  ============================================  ============================================
