@@ -87,3 +87,29 @@ The SRAM timing views are typical only and derated by 10%, so every slack that i
 estimate, and the power of the SRAMs is the 2 mW a macro that the limits give. One set of RC rules
 serves the slow and the fast corner. The DRC deck ran on 36 of each die's windows. Flat timing
 across the hierarchy is the top's and was not run here.
+
+Lane, second whole run
+----------------------
+
+After the bench gained the stimulus that catches the lane's surviving
+mutants, the lane's whole run was repeated on the same routed database, with
+its mutant row taken off the pending list. Every check passes::
+
+    PASS  slack        36 of 36 items passed, 233 s
+    PASS  drc          3 of 3 items passed, 582 s
+    PASS  mutants      2 of 2 items passed, 647 s
+    PASS  ir           2 of 2 items passed, 837 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tdu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+=============================  ===============  ===============
+Figure                         first run        second run
+=============================  ===============  ===============
+verdict                        FAIL, mutants    PASS
+mutants caught, all            22 of 30         26 of 30
+mutants caught, control        16 of 20         16 of 20
+coverage, lines and branches   not run alone    99.4% and 99.3%
+setup and hold slack           +64.6, +4.9 ps   +64.6, +4.9 ps
+=============================  ===============  ===============
+
+The other figures are those of the first run, since the layout is the same.
