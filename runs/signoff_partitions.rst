@@ -113,3 +113,17 @@ setup and hold slack           +64.6, +4.9 ps   +64.6, +4.9 ps
 =============================  ===============  ===============
 
 The other figures are those of the first run, since the layout is the same.
+
+Merge, second whole run
+-----------------------
+
+The merge's whole run was repeated in the same way, on its routed database
+and with the committed RTL at every level::
+
+    PASS  mutants      2 of 2 items passed, 493 s
+    PASS  ir           2 of 2 items passed, 596 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tdu_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant score rose from 24 to 26 of 30 (control 16 of 20), and every
+other figure is that of the first run.
