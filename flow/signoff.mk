@@ -17,10 +17,10 @@ signoff:
 	test $$failed -eq 0
 
 signoff-lane:
-	signoff run signoff/tdu_lane.toml --out build/signoff/tdu_lane
+	signoff run signoff/tdu_lane.toml --record --out build/signoff/tdu_lane
 
 signoff-merge:
-	signoff run signoff/tdu_merge.toml --out build/signoff/tdu_merge
+	signoff run signoff/tdu_merge.toml --record --out build/signoff/tdu_merge
 
 signoff-top:
-	signoff run signoff/tdu_top.toml --out build/signoff/tdu_top
+	signoff run signoff/tdu_top.toml --record --out build/signoff/tdu_top

@@ -98,8 +98,10 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set net [$scan_out getNet]
     set driver [driver_of $net]
+    # the net kept the port's name, which would join it to the port again in the written netlist
     if {$net ne "NULL"} {
       $scan_out disconnect
+      $net rename "scan_chain_${chain}_in"
     }
     if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
       if {$driver ne "NULL" && [llength [$net getITerms]] == 1} {

@@ -55,11 +55,48 @@ foreach band [lsort -integer -index 0 $bands] {
 if {$low < [$die yMax]} {
   lappend strips [list $low [$die yMax]]
 }
+
+# a top wire that ends on a signal pin needs its end-of-line keep-out free of other metal, so each
+# strip that a signal pin touches is cut back to 0.06 um past the pin's end; the cut takes the whole
+# strip, since thinner pieces of obstruction beside the pin shut its access points
+set reach [ord::microns_to_dbu 0.06]
+set windows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
 set rects ""
 foreach strip $strips {
   lassign $strip strip_low strip_high
-  append rects [format "     RECT  %s %s %s %s ;\n" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $strip_low] \
-    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $strip_high]]
+  set spans {}
+  foreach window $windows {
+    lassign $window x_low x_high y_low y_high
+    if {$y_low < $strip_high && $y_high > $strip_low} {
+      lappend spans [list $x_low $x_high]
+    }
+  }
+  set x [$die xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x_low x_high
+    if {$x_low > $x} {
+      append rects [format "     RECT  %s %s %s %s ;\n" [ord::dbu_to_microns $x] [ord::dbu_to_microns $strip_low] \
+        [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $strip_high]]
+    }
+    set x [expr {max($x, $x_high)}]
+  }
+  if {$x < [$die xMax]} {
+    append rects [format "     RECT  %s %s %s %s ;\n" [ord::dbu_to_microns $x] [ord::dbu_to_microns $strip_low] \
+      [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $strip_high]]
+  }
 }
 set handle [open $lef]
 set text [read $handle]
@@ -72,4 +109,4 @@ set text [string replace $text [lindex $span 0] [lindex $span 1] "\n    LAYER M6
 set handle [open $lef w]
 puts -nonewline $handle $text
 close $handle
-puts "write views: [llength $bands] M6 tracks left free for the top in the abstract"
+puts "write views: [llength $bands] M6 tracks left free for the top in the abstract, [llength $windows] pin windows"
