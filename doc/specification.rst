@@ -169,13 +169,27 @@ back and decrements the count. A pop of an empty stack changes nothing.
 
 The top two entries of each context are held in registers and all entries in
 a 256x64 SRAM (``fakeram_256x64``), at address ``context * STACK_DEPTH +
-index``. Every push writes the SRAM as well as the registers, so the SRAM
-always holds the whole ring, and a pop reads the SRAM only to refill the
-second register. When pops follow each other in one context, the read data
-is bypassed into the top register. The pop, the pointer update and the
-selection of the next top of stack among the ``NUM_CONTEXTS`` contexts on 48
-bits complete in one cycle, so returns can follow each other in every cycle
-in one context.
+index``. The SRAM has one port. Every push writes the SRAM as well as the
+registers. When a read takes the port in the same cycle, or an earlier write
+is still waiting, the write waits in a pending write register of one entry
+and is made in the next cycle in which the port is free. A read of the
+address that waits there returns the pending value, so the SRAM and the
+pending write together always hold the whole ring.
+
+A pop reads the SRAM to refill a register that it empties. When pops follow
+each other in one context, the read data is bypassed into the top register.
+A return that takes its target from the stack, and whose context will not
+have a valid top register when it reaches L5, has its entry read while it is
+still in L4, from the pointer that it will find after the operation in L5
+and after a cancel ahead of it among its own two packets. That read takes
+the port ahead of a refill and of a waiting write. It gives way only to a
+push in the same cycle that finds a write already waiting, and the return
+then stalls in L5 for one cycle for its own read. A return that the window
+holds in L5 behind a cancel among its own packets can also need one more
+cycle for a second read when it is released. The pop, the pointer update
+and the selection of the next top of stack among the ``NUM_CONTEXTS``
+contexts on 48 bits complete in one cycle, so returns can follow each other
+in every cycle in one context.
 
 Speculation window
 ------------------
@@ -186,14 +200,23 @@ even sequence numbers and bank 1 the odd ones, so two records can be written
 and two read in every cycle. Records are either committed or speculative.
 Only committed records leave the lane, in order.
 
+In one cycle the window takes two entries in stream order, each a record, a
+commit or a cancel. When two atoms of one atom packet and a commit or cancel
+packet start in one slot, it takes the two records together with the commit
+or cancel ahead of them or behind them, as in the stream. A commit behind two
+records waits, with the second record, while the window holds two ranges of
+implicitly committed records (see below), or holds one while a flush or the
+first record commits implicitly in the same cycle. It does not wait when the
+second record itself commits the window implicitly.
+
 - A commit packet commits every speculative record and loads each context's
   checkpoint of its stack pointer (top index and count) from the live
   pointer.
 - A cancel packet removes every speculative record and restores every
   context's stack pointer from its checkpoint in one cycle. The two stack
   registers of every context are marked for refill, and the context's next
-  pop reads the SRAM first. The current context, the lane time and the last
-  addresses are not restored.
+  pop takes its entry from the SRAM (see Return stack). The current context,
+  the lane time and the last addresses are not restored.
 - An entry that a cancelled call overwrote, after a pop that the cancel
   undoes, is not restored. A later pop returns what the SRAM then holds,
   which is the cancelled call's return address.
@@ -250,7 +273,8 @@ L2        byte aligner           find the packet boundaries of a slot from
 L3        packet parser          take up to two packets from the slot and
                                  the next one, decode type and payload
 L4        decode                 expand atoms, track context and lane
-                                 time, schedule stack operations, start a
+                                 time, schedule stack operations, start
+                                 the stack read for a return, start a
                                  vector read
 L5        record formation       merge compressed addresses, pop or push
                                  the stack, take the stack or vector
@@ -262,9 +286,10 @@ The input buffer holds ``SLOT_CREDITS`` = 12 slots. The lane returns one
 ``slot_credit`` pulse for every slot that leaves it. A return packet whose
 last byte arrives at the lane's input port is written into the window at the
 end of L6, six cycles after L1, whenever the lane is not stalled by the input
-buffer, the window, a cancel's refill, a configuration access to the vector
-table (one cycle), a second stack operation among the same two packets, or
-an atom run ahead of it among them. Address reconstruction sits in L5
+buffer, the window, a stack read that a push kept from the SRAM port (one
+cycle, see Return stack), a configuration access to the vector table (one
+cycle), a second stack operation among the same two packets, or an atom run
+ahead of it among them. Address reconstruction sits in L5
 rather than L4 because an omitted exception target arrives from the vector
 SRAM in L5, and a branch behind it in the same cycle needs it as its base. The lane's output reads committed
 records from the window, two per cycle, and sends them on ``rec_data`` while

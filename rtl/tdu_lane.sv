@@ -74,37 +74,53 @@ module tdu_lane
   logic [1:0][55:0]             op_data;
   logic [1:0][5:0]              op_mask;
   logic [1:0]                   op_flag;
+  logic                         op_event;
+  logic                         op_event_cancel;
+  logic                         op_event_after;
   logic                         stack_push;
   logic                         stack_pop;
   logic                         stack_slot;
   logic [CONTEXT_BITS-1:0]      stack_context;
   logic [NUM_CONTEXTS-1:0]      stack_onehot;
   logic                         stack_omitted;
+  logic                         stack_pop_next;
+  logic                         stack_restore_next;
+  logic [CONTEXT_BITS-1:0]      stack_context_next;
+  logic [NUM_CONTEXTS-1:0]      stack_onehot_next;
+  logic                         stack_omitted_next;
 
   tdu_lane_decode u_decode (
-    .clk          (core_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .pkt_valid    (pkt_valid),
-    .pkt_type     (pkt_type),
-    .pkt_bytes    (pkt_bytes),
-    .pkt_ready    (pkt_ready),
-    .config_busy  (config_busy),
-    .lookup       (lookup),
-    .lookup_vector(lookup_vector),
-    .op_ready     (op_ready),
-    .op_valid     (op_valid),
-    .op_kind      (op_kind),
-    .op_context   (op_context),
-    .op_data      (op_data),
-    .op_mask      (op_mask),
-    .op_flag      (op_flag),
-    .stack_push   (stack_push),
-    .stack_pop    (stack_pop),
-    .stack_slot   (stack_slot),
-    .stack_context(stack_context),
-    .stack_onehot (stack_onehot),
-    .stack_omitted(stack_omitted)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .pkt_valid         (pkt_valid),
+    .pkt_type          (pkt_type),
+    .pkt_bytes         (pkt_bytes),
+    .pkt_ready         (pkt_ready),
+    .config_busy       (config_busy),
+    .lookup            (lookup),
+    .lookup_vector     (lookup_vector),
+    .op_ready          (op_ready),
+    .op_valid          (op_valid),
+    .op_kind           (op_kind),
+    .op_context        (op_context),
+    .op_data           (op_data),
+    .op_mask           (op_mask),
+    .op_flag           (op_flag),
+    .op_event          (op_event),
+    .op_event_cancel   (op_event_cancel),
+    .op_event_after    (op_event_after),
+    .stack_push        (stack_push),
+    .stack_pop         (stack_pop),
+    .stack_slot        (stack_slot),
+    .stack_context     (stack_context),
+    .stack_onehot      (stack_onehot),
+    .stack_omitted     (stack_omitted),
+    .stack_pop_next    (stack_pop_next),
+    .stack_restore_next(stack_restore_next),
+    .stack_context_next(stack_context_next),
+    .stack_onehot_next (stack_onehot_next),
+    .stack_omitted_next(stack_omitted_next)
   );
 
   tdu_vector_table u_vector_table (
@@ -128,31 +144,45 @@ module tdu_lane
   logic [1:0]       entry_valid;
   logic [1:0][1:0]  entry_kind;
   logic [1:0][63:0] entry_record;
+  logic             entry_event;
+  logic             entry_event_cancel;
+  logic             entry_event_after;
   logic             record_advance;
 
   tdu_lane_record u_record (
-    .clk          (core_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .op_valid     (op_valid),
-    .op_kind      (op_kind),
-    .op_context   (op_context),
-    .op_data      (op_data),
-    .op_mask      (op_mask),
-    .op_flag      (op_flag),
-    .op_ready     (op_ready),
-    .stack_push   (stack_push),
-    .stack_pop    (stack_pop),
-    .stack_slot   (stack_slot),
-    .stack_context(stack_context),
-    .stack_onehot (stack_onehot),
-    .stack_omitted(stack_omitted),
-    .vector_target(vector_target),
-    .entry_ready  (entry_ready),
-    .entry_valid  (entry_valid),
-    .entry_kind   (entry_kind),
-    .entry_record (entry_record),
-    .advance      (record_advance)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .op_valid          (op_valid),
+    .op_kind           (op_kind),
+    .op_context        (op_context),
+    .op_data           (op_data),
+    .op_mask           (op_mask),
+    .op_flag           (op_flag),
+    .op_event          (op_event),
+    .op_event_cancel   (op_event_cancel),
+    .op_event_after    (op_event_after),
+    .op_ready          (op_ready),
+    .stack_push        (stack_push),
+    .stack_pop         (stack_pop),
+    .stack_slot        (stack_slot),
+    .stack_context     (stack_context),
+    .stack_onehot      (stack_onehot),
+    .stack_omitted     (stack_omitted),
+    .stack_pop_next    (stack_pop_next),
+    .stack_restore_next(stack_restore_next),
+    .stack_context_next(stack_context_next),
+    .stack_onehot_next (stack_onehot_next),
+    .stack_omitted_next(stack_omitted_next),
+    .vector_target     (vector_target),
+    .entry_ready       (entry_ready),
+    .entry_valid       (entry_valid),
+    .entry_kind        (entry_kind),
+    .entry_record      (entry_record),
+    .entry_event       (entry_event),
+    .entry_event_cancel(entry_event_cancel),
+    .entry_event_after (entry_event_after),
+    .advance           (record_advance)
   );
 
   // L6 window and record bus
@@ -163,20 +193,23 @@ module tdu_lane
   logic [1:0]       sent_timestamps;
 
   tdu_spec_window u_window (
-    .clk            (core_clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .entry_valid    (entry_valid),
-    .entry_kind     (entry_kind),
-    .entry_record   (entry_record),
-    .entry_ready    (entry_ready),
-    .rec_flush      (rec_flush),
-    .rec_hold       (rec_hold),
-    .committed      (committed),
-    .read_count     (read_count),
-    .read_record    (read_record),
-    .read_returned  (read_returned),
-    .sent_timestamps(sent_timestamps)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .entry_valid       (entry_valid),
+    .entry_kind        (entry_kind),
+    .entry_record      (entry_record),
+    .entry_event       (entry_event),
+    .entry_event_cancel(entry_event_cancel),
+    .entry_event_after (entry_event_after),
+    .entry_ready       (entry_ready),
+    .rec_flush         (rec_flush),
+    .rec_hold          (rec_hold),
+    .committed         (committed),
+    .read_count        (read_count),
+    .read_record       (read_record),
+    .read_returned     (read_returned),
+    .sent_timestamps   (sent_timestamps)
   );
 
   tdu_lane_output u_output (

@@ -21,13 +21,22 @@ module tdu_lane_decode
   output logic [1:0][55:0]             op_data,
   output logic [1:0][5:0]              op_mask,
   output logic [1:0]                   op_flag,
+  output logic                         op_event,
+  output logic                         op_event_cancel,
+  output logic                         op_event_after,
 
   output logic                         stack_push,
   output logic                         stack_pop,
   output logic                         stack_slot,
   output logic [CONTEXT_BITS-1:0]      stack_context,
   output logic [NUM_CONTEXTS-1:0]      stack_onehot,
-  output logic                         stack_omitted
+  output logic                         stack_omitted,
+
+  output logic                         stack_pop_next,
+  output logic                         stack_restore_next,
+  output logic [CONTEXT_BITS-1:0]      stack_context_next,
+  output logic [NUM_CONTEXTS-1:0]      stack_onehot_next,
+  output logic                         stack_omitted_next
 );
 
   logic [CONTEXT_BITS-1:0] current_context;
@@ -47,6 +56,7 @@ module tdu_lane_decode
   logic [1:0]                   packet_stack;
   logic [1:0]                   packet_lookup;
   logic [1:0]                   packet_timestamp;
+  logic [1:0]                   packet_event;
   logic [1:0][7:0]              packet_flag;
 
   always_comb begin
@@ -68,6 +78,7 @@ module tdu_lane_decode
       packet_stack[p] = pkt_type[p] == PKT_CALL || pkt_type[p] == PKT_RETURN;
       packet_lookup[p] = pkt_type[p] == PKT_EXCEPTION && packet_omitted[p];
       packet_timestamp[p] = pkt_type[p] == PKT_TIMESTAMP;
+      packet_event[p] = pkt_valid[p] && (pkt_type[p] == PKT_COMMIT || pkt_type[p] == PKT_CANCEL);
       packet_flag[p] = pkt_type[p] == PKT_ATOM ? ~header : {8{packet_omitted[p]}};
       context_field[p] = CONTEXT_BITS'(6'(pkt_bytes[p][12:8]) % 6'(NUM_CONTEXTS));
       for (int b = 0; b < 7; b++) begin
@@ -123,6 +134,11 @@ module tdu_lane_decode
   // op slots
   // Slot a takes the next op of the pair and slot b the one after. The atoms
   // of an atom packet are its ops in bit order, every other packet is one op.
+  // A commit or cancel next to two atoms of the other packet leaves beside
+  // the two slots as the event, before or after them, so that the pair still
+  // takes one cycle.
+  logic       event_lead;
+  logic       event_tail;
   logic       first_a;
   logic       second_a;
   logic       exists_a;
@@ -136,7 +152,9 @@ module tdu_lane_decode
   logic [2:0] second_next;
   logic       finish;
 
-  assign first_a = more[0][4'(first_done)];
+  assign event_lead = packet_event[0] && more[0][4'(first_done)] && more[1][4'(second_done) + 4'd1];
+  assign event_tail = packet_event[1] && more[0][4'(first_done) + 4'd1] && !more[0][4'(first_done) + 4'd2];
+  assign first_a = more[0][4'(first_done)] && !event_lead;
   assign second_a = !first_a && more[1][4'(second_done)];
   assign exists_a = first_a || second_a;
   assign first_b = first_a && more[0][4'(first_done) + 4'd1];
@@ -149,14 +167,14 @@ module tdu_lane_decode
   assign take_b = (first_b || second_b) && !conflict;
   assign go = op_ready && !config_busy;
   assign emit = go && exists_a;
-  assign first_next = first_done + 3'(first_a) + 3'(first_b);
-  assign second_next = second_done + 3'(second_a) + 3'(take_b && second_b);
+  assign first_next = first_done + 3'(first_a) + 3'(first_b) + 3'(event_lead);
+  assign second_next = second_done + 3'(second_a) + 3'(take_b && second_b) + 3'(event_tail);
 
   // The op counts are thermometers, so the ops left after this cycle are
   // read at fixed offsets rather than behind the adders.
   assign finish = !more[0][4'(first_done) + 4'd2]
                   && !(second_a ? more[1][4'(second_done) + 4'd2]
-                       : first_a && second_b && take_b ? more[1][4'(second_done) + 4'd1]
+                       : (first_a && second_b && take_b) || event_tail ? more[1][4'(second_done) + 4'd1]
                        : more[1][4'(second_done)]);
   assign pkt_ready = !pkt_valid[0] || (go && finish);
 
@@ -238,8 +256,10 @@ module tdu_lane_decode
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= '0;
+      op_event <= 1'b0;
     end else if (op_ready) begin
       op_valid <= {emit && take_b, emit};
+      op_event <= emit && (event_lead || event_tail);
     end
   end
 
@@ -256,6 +276,8 @@ module tdu_lane_decode
     op_mask[1] <= packet_mask[packet_b];
     op_flag[0] <= flag_a;
     op_flag[1] <= flag_b;
+    op_event_cancel <= event_tail ? pkt_type[1] == PKT_CANCEL : pkt_type[0] == PKT_CANCEL;
+    op_event_after <= event_tail;
   end
 
   // stack operation of the stage register
@@ -267,23 +289,34 @@ module tdu_lane_decode
   assign stack_a = packet_stack[packet_a];
   assign stack_b = take_b && packet_stack[packet_b];
 
+  // The stack reads ahead for a pop while it is still here, so the register
+  // inputs are also given to it.
+  assign stack_pop_next = emit && ((stack_a && type_a == PKT_RETURN) || (stack_b && type_b == PKT_RETURN));
+  assign stack_restore_next = stack_b && type_a == PKT_CANCEL;
+  assign stack_context_next = stack_b ? packet_context[packet_b] : packet_context[packet_a];
+  assign stack_omitted_next = stack_b ? packet_omitted[packet_b] : packet_omitted[packet_a];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      stack_onehot_next[c] = stack_context_next == CONTEXT_BITS'(c);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stack_push <= 1'b0;
       stack_pop <= 1'b0;
     end else if (op_ready) begin
       stack_push <= emit && ((stack_a && type_a == PKT_CALL) || (stack_b && type_b == PKT_CALL));
-      stack_pop <= emit && ((stack_a && type_a == PKT_RETURN) || (stack_b && type_b == PKT_RETURN));
+      stack_pop <= stack_pop_next;
     end
   end
 
   always_ff @(posedge op_clk) begin
     stack_slot <= stack_b;
-    stack_context <= stack_b ? packet_context[packet_b] : packet_context[packet_a];
-    stack_omitted <= stack_b ? packet_omitted[packet_b] : packet_omitted[packet_a];
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      stack_onehot[c] <= (stack_b ? packet_context[packet_b] : packet_context[packet_a]) == CONTEXT_BITS'(c);
-    end
+    stack_context <= stack_context_next;
+    stack_omitted <= stack_omitted_next;
+    stack_onehot <= stack_onehot_next;
   end
 
 `ifndef SYNTHESIS

@@ -11,6 +11,9 @@ module tdu_lane_record
   input  logic [1:0][55:0]             op_data,
   input  logic [1:0][5:0]              op_mask,
   input  logic [1:0]                   op_flag,
+  input  logic                         op_event,
+  input  logic                         op_event_cancel,
+  input  logic                         op_event_after,
   output logic                         op_ready,
 
   input  logic                         stack_push,
@@ -19,6 +22,11 @@ module tdu_lane_record
   input  logic [CONTEXT_BITS-1:0]      stack_context,
   input  logic [NUM_CONTEXTS-1:0]      stack_onehot,
   input  logic                         stack_omitted,
+  input  logic                         stack_pop_next,
+  input  logic                         stack_restore_next,
+  input  logic [CONTEXT_BITS-1:0]      stack_context_next,
+  input  logic [NUM_CONTEXTS-1:0]      stack_onehot_next,
+  input  logic                         stack_omitted_next,
 
   input  logic [47:0]                  vector_target,
 
@@ -26,6 +34,9 @@ module tdu_lane_record
   output logic [1:0]                   entry_valid,
   output logic [1:0][1:0]              entry_kind,
   output logic [1:0][63:0]             entry_record,
+  output logic                         entry_event,
+  output logic                         entry_event_cancel,
+  output logic                         entry_event_after,
 
   output logic                         advance
 );
@@ -39,6 +50,8 @@ module tdu_lane_record
   // slot decode
   logic [1:0]                   slot_commit;
   logic [1:0]                   slot_cancel;
+  logic [1:0]                   stack_commit;
+  logic [1:0]                   stack_cancel;
   logic [1:0][NUM_CONTEXTS-1:0] onehot;
   logic [1:0][47:0]             last_select;
   logic [1:0][47:0]             replace_mask;
@@ -59,6 +72,15 @@ module tdu_lane_record
     end
   end
 
+  // The event comes only with two atoms, which leave the stack alone, so the
+  // stack may take it in either position.
+  always_comb begin
+    stack_commit = slot_commit;
+    stack_cancel = slot_cancel;
+    stack_commit[op_event_after] |= op_event && !op_event_cancel;
+    stack_cancel[op_event_after] |= op_event && op_event_cancel;
+  end
+
   // return stack
   logic [47:0]             push_value;
   logic [47:0]             pop_value;
@@ -70,23 +92,28 @@ module tdu_lane_record
   assign push_value = {base[stack_slot][47:16], op_data[stack_slot][39:24]};
 
   tdu_return_stack u_stack (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .advance     (advance),
-    .slot_commit (slot_commit),
-    .slot_cancel (slot_cancel),
-    .push        (stack_push),
-    .pop         (stack_pop),
-    .op_slot     (stack_slot),
-    .op_context  (stack_context),
-    .op_onehot   (stack_onehot),
-    .need_value  (stack_omitted),
-    .push_value  (push_value),
-    .pop_value   (pop_value),
-    .empty       (stack_empty),
-    .full        (stack_full),
-    .refill_stall(refill_stall)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .advance        (advance),
+    .slot_commit    (stack_commit),
+    .slot_cancel    (stack_cancel),
+    .push           (stack_push),
+    .pop            (stack_pop),
+    .op_slot        (stack_slot),
+    .op_context     (stack_context),
+    .op_onehot      (stack_onehot),
+    .need_value     (stack_omitted),
+    .push_value     (push_value),
+    .pop_next       (stack_pop_next),
+    .restore_next   (stack_restore_next),
+    .context_next   (stack_context_next),
+    .onehot_next    (stack_onehot_next),
+    .need_value_next(stack_omitted_next),
+    .pop_value      (pop_value),
+    .empty          (stack_empty),
+    .full           (stack_full),
+    .refill_stall   (refill_stall)
   );
 
   // targets
@@ -226,14 +253,18 @@ module tdu_lane_record
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
+      entry_event <= 1'b0;
     end else if (entry_ready) begin
       entry_valid <= advance ? op_valid : 2'b00;
+      entry_event <= advance && op_event;
     end
   end
 
   always_ff @(posedge entry_clk) begin
     entry_kind <= kind;
     entry_record <= record;
+    entry_event_cancel <= op_event_cancel;
+    entry_event_after <= op_event_after;
   end
 
 endmodule

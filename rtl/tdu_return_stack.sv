@@ -17,6 +17,12 @@ module tdu_return_stack
   input  logic                    need_value,
   input  logic [47:0]             push_value,
 
+  input  logic                    pop_next,
+  input  logic                    restore_next,
+  input  logic [CONTEXT_BITS-1:0] context_next,
+  input  logic [NUM_CONTEXTS-1:0] onehot_next,
+  input  logic                    need_value_next,
+
   output logic [47:0]             pop_value,
   output logic                    empty,
   output logic                    full,
@@ -37,8 +43,9 @@ module tdu_return_stack
   logic                    read_valid;
   logic [CONTEXT_BITS-1:0] read_context;
   logic                    read_second;
-  logic                    read_for_stall;
+  logic                    read_for_pop;
   logic [63:0]             sram_rdata;
+  logic [47:0]             read_data;
   logic [15:0]             unused_rdata;
 
   assign unused_rdata = sram_rdata[63:48];
@@ -103,11 +110,11 @@ module tdu_return_stack
 
   assign cancel_before = op_slot && slot_cancel[0];
   assign cancel_after = !op_slot && slot_cancel[1];
-  assign arrival = read_valid && read_context == op_context && (!cancel_before || read_for_stall);
+  assign arrival = read_valid && read_context == op_context && (!cancel_before || read_for_pop);
   assign index_in = cancel_before ? checkpoint_index : live_index;
   assign count_in = cancel_before ? checkpoint_count : live_count;
-  assign top_in = arrival && !read_second ? sram_rdata[47:0] : top_select;
-  assign second_in = arrival && read_second ? sram_rdata[47:0] : second_select;
+  assign top_in = arrival && !read_second ? read_data : top_select;
+  assign second_in = arrival && read_second ? read_data : second_select;
   assign top_in_valid = (!cancel_before && top_valid_select) || (arrival && !read_second);
   assign second_in_valid = (!cancel_before && second_valid_select) || (arrival && read_second);
 
@@ -142,54 +149,176 @@ module tdu_return_stack
     end
   end
 
-  // sram port
-  // After a pop the first missing register is read back, the top one when
-  // no valid second register moved up, else the one below it.
-  logic                  refill_read;
-  logic                  refill_second;
-  logic                  stall_read;
-  logic                  sram_enable;
-  logic [STACK_BITS-1:0] sram_index;
-
-  assign refill_second = second_in_valid;
-  assign refill_read = pop_taken && !cancel_after
-                       && (refill_second ? count_out > COUNT_BITS'(1) : count_out != '0);
-  assign stall_read = refill_stall;
-  assign sram_enable = push_taken || refill_read || stall_read;
+  // next pop's pointer
+  // The pop entering from decode is followed through this cycle's operation
+  // and controls, so that its top entry can be read while it is still in
+  // decode whenever no register will hold it.
+  logic                  same_context;
+  logic [STACK_BITS-1:0] next_live;
+  logic [STACK_BITS-1:0] next_saved;
+  logic                  next_top_valid;
+  logic [STACK_BITS-1:0] ahead_index;
+  logic [STACK_BITS-1:0] ahead_saved;
+  logic                  ahead_valid;
 
   always_comb begin
-    if (push_taken) begin
-      sram_index = index_out;
-    end else if (refill_read) begin
-      sram_index = refill_second ? index_down(index_out) : index_out;
-    end else begin
-      sram_index = index_in;
+    next_live = '0;
+    next_saved = '0;
+    next_top_valid = 1'b0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      next_live |= {STACK_BITS{onehot_next[c]}} & top_index[c];
+      next_saved |= {STACK_BITS{onehot_next[c]}} & saved_index[c];
+      next_top_valid |= onehot_next[c] & top_valid[c];
     end
   end
+
+  assign same_context = (push || pop) && op_context == context_next;
+
+  always_comb begin
+    ahead_index = next_live;
+    ahead_saved = next_saved;
+    for (int j = 0; j < 2; j++) begin
+      if (slot_cancel[j]) begin
+        ahead_index = ahead_saved;
+      end
+      if (slot_commit[j]) begin
+        ahead_saved = ahead_index;
+      end
+      if (same_context && int'(op_slot) == j) begin
+        ahead_index = index_out;
+      end
+    end
+
+    if (same_context && !cancel_after) begin
+      ahead_valid = 1'b1;
+    end else if (|slot_cancel) begin
+      ahead_valid = 1'b0;
+    end else begin
+      ahead_valid = next_top_valid || (read_valid && !read_second && read_context == context_next);
+    end
+  end
+
+  // sram port
+  // After a pop the first missing register is read back, the top one when
+  // no valid second register moved up, else the one below it. The early
+  // read for the next pop goes ahead of that refill. A push that meets a
+  // read, or finds an older write still waiting, leaves its write in the
+  // pending register, which is written when the port is next free. Only a
+  // push that meets both the early read and a waiting write costs the next
+  // pop its own read.
+  logic                  refill_wanted;
+  logic                  refill_read;
+  logic                  refill_second;
+  logic                  early_read;
+  logic                  stall_read;
+  logic                  any_read;
+  logic                  pending_valid;
+  logic [7:0]            pending_address;
+  logic [47:0]           pending_value;
+  logic                  pending_write;
+  logic                  push_write;
+  logic                  pending_load;
+  logic [7:0]            push_address;
+  logic [7:0]            early_address;
+  logic [7:0]            other_address;
+  logic [7:0]            sram_addr;
+  logic                  sram_write;
+  logic                  sram_enable;
+
+  assign early_read = pop_next && need_value_next && (restore_next || !ahead_valid)
+                      && !(push_taken && pending_valid);
+  assign refill_second = second_in_valid;
+  assign refill_wanted = pop_taken && !cancel_after
+                         && (refill_second ? count_out > COUNT_BITS'(1) : count_out != '0);
+  assign refill_read = refill_wanted && !early_read;
+  assign stall_read = refill_stall;
+  assign any_read = early_read || refill_read || stall_read;
+
+  // A push never meets a refill or a stall read, only the early read.
+  assign pending_write = pending_valid && !any_read;
+  assign push_write = push_taken && !pending_valid && !any_read;
+  assign pending_load = push_taken && (pending_valid || early_read);
+  assign sram_write = pending_write || push_write;
+  assign sram_enable = any_read || pending_valid || push_taken;
+
+  assign push_address = sram_address(op_context, index_out);
+  assign early_address = sram_address(context_next, restore_next ? ahead_saved : ahead_index);
+
+  always_comb begin
+    if (refill_wanted) begin
+      other_address = sram_address(op_context, refill_second ? index_down(index_out) : index_out);
+    end else if (stall_read) begin
+      other_address = sram_address(op_context, index_in);
+    end else if (pending_valid) begin
+      other_address = pending_address;
+    end else begin
+      other_address = push_address;
+    end
+  end
+
+  // the early read is settled last in the cycle, so it selects last
+  assign sram_addr = early_read ? early_address : other_address;
 
   tdu_sram_256x64 u_sram (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (sram_enable),
-    .write  (push_taken),
-    .addr   (sram_address(op_context, sram_index)),
-    .wdata  ({16'h0000, push_value}),
+    .write  (sram_write),
+    .addr   (sram_addr),
+    .wdata  ({16'h0000, pending_valid ? pending_value : push_value}),
     .rdata  (sram_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= pending_load || (pending_valid && !pending_write);
+    end
+  end
+
+  logic pending_clk;
+
+  tdu_clock_gate u_pending_gate (
+    .clk      (clk),
+    .enable   (pending_load),
+    .scan_en  (scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_address <= push_address;
+    pending_value <= push_value;
+  end
+
+  // A read of the address that waits in the pending register, or that the
+  // push of the same cycle moves there, takes the pending value instead. Both
+  // addresses are compared before the early read selects, to keep the
+  // compare off the address path.
+  logic read_pending;
+  logic early_pending;
+  logic other_pending;
+
+  assign early_pending = (pending_valid && pending_address == early_address)
+                         || (push_taken && push_address == early_address);
+  assign other_pending = pending_valid && pending_address == other_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= refill_read || stall_read;
+      read_valid <= any_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_context <= op_context;
+    read_context <= early_read ? context_next : op_context;
     read_second <= refill_read && refill_second;
-    read_for_stall <= stall_read;
+    read_for_pop <= early_read || stall_read;
+    read_pending <= early_read ? early_pending : other_pending;
   end
+
+  assign read_data = read_pending ? pending_value : sram_rdata[47:0];
 
   // pointers and checkpoints
   logic                                    any_cancel;
@@ -312,11 +441,11 @@ module tdu_return_stack
     );
 
     always_ff @(posedge top_clk) begin
-      top_stored <= op_hit[c] ? top_out : sram_rdata[47:0];
+      top_stored <= op_hit[c] ? top_out : read_data;
     end
 
     always_ff @(posedge second_clk) begin
-      second_stored <= op_hit[c] ? top_in : sram_rdata[47:0];
+      second_stored <= op_hit[c] ? top_in : read_data;
     end
   end
 
@@ -336,7 +465,17 @@ module tdu_return_stack
   // the next cycle for the same held operation.
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) $past(refill_stall) -> !refill_stall);
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !(push_taken && (refill_read || stall_read)));
+  // A pop that entered the stage with its entry read early never stalls. Only
+  // a push that found a write waiting in the cycle before, or a pop held in
+  // the stage, can leave it without its entry.
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                   refill_stall -> $past(push_taken && pending_valid) || $past(pop && !advance));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                   $past(early_read) && pop -> !refill_stall);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                   !(push_taken && (refill_wanted || stall_read)));
 `endif
 
 endmodule

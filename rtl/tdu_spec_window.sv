@@ -8,6 +8,9 @@ module tdu_spec_window
   input  logic [1:0]          entry_valid,
   input  logic [1:0][1:0]     entry_kind,
   input  logic [1:0][63:0]    entry_record,
+  input  logic                entry_event,
+  input  logic                entry_event_cancel,
+  input  logic                entry_event_after,
   output logic                entry_ready,
 
   input  logic                rec_flush,
@@ -80,7 +83,17 @@ module tdu_spec_window
   // starts at the commit pointer register, and at most one happens a cycle.
   // Each pointer is picked from values of the registers, because a chain of
   // two slots through the adders does not fit the cycle.
+  // The event goes with two records, ahead of the first (lead) and taken with
+  // it, or behind the second (tail) and taken with it.
   logic            flush;
+  logic            lead;
+  logic            tail;
+  logic            lead_blocked;
+  logic            tail_blocked;
+  logic            lead_taken;
+  logic            lead_cancel;
+  logic            tail_commit;
+  logic            tail_cancel;
   logic [1:0]      is_record;
   logic [1:0]      is_commit;
   logic [1:0]      is_cancel;
@@ -116,30 +129,55 @@ module tdu_spec_window
   assign first_full = !flush_request && speculative_full;
   assign first_almost_full = !flush_request && speculative_almost_full;
 
-  assign done[0] = active_first && (is_record[0] ? free != '0
-                                   : is_commit[0] ? !(ranges_full && !first_empty) : 1'b1);
+  assign lead = entry_event && !entry_event_after;
+  assign tail = entry_event && entry_event_after;
+  assign lead_blocked = lead && !entry_event_cancel && ranges_full && !first_empty;
+
+  assign done[0] = active_first && !lead_blocked
+                   && (is_record[0] ? free != '0
+                       : is_commit[0] ? !(ranges_full && !first_empty) : 1'b1);
+  assign lead_taken = lead && done[0];
+  assign lead_cancel = lead_taken && entry_event_cancel;
   assign write[0] = done[0] && is_record[0];
-  assign implicit[0] = write[0] && first_full;
+  assign implicit[0] = write[0] && first_full && !lead;
   assign cancel[0] = done[0] && is_cancel[0];
   assign clear[0] = done[0] && (is_commit[0] || is_cancel[0] || implicit[0]);
 
   assign second_empty = active_first ? clear[0] : first_empty;
-  assign second_full = active_first ? write[0] && first_almost_full : first_full;
+  assign second_full = active_first ? write[0] && first_almost_full && !lead : first_full;
 
-  assign done[1] = entry_valid[1] && (!active_first || done[0])
+  // A tail commit of records that are still speculative waits while an
+  // implicit commit of this cycle would take the second range, because the
+  // next implicit commit would then need a third.
+  assign tail_blocked = tail && !entry_event_cancel
+                        && !(active_first ? first_almost_full : first_full)
+                        && (ranges_full
+                            || ((flush || (active_first && first_full)) && (range_valid[0] || append_held)));
+
+  assign done[1] = entry_valid[1] && (!active_first || done[0]) && !tail_blocked
                    && (is_record[1] ? (write[0] ? free > 9'd1 : free != '0)
                        : is_commit[1] ? !(ranges_full && !second_empty) : 1'b1);
   assign write[1] = done[1] && is_record[1];
   assign implicit[1] = write[1] && second_full;
   assign cancel[1] = done[1] && is_cancel[1];
   assign clear[1] = done[1] && (is_commit[1] || is_cancel[1] || implicit[1]);
+  assign tail_commit = tail && done[1] && !entry_event_cancel;
+  assign tail_cancel = tail && done[1] && entry_event_cancel;
 
   // pointers
+  // A lead cancel writes its records from the commit pointer, which a flush
+  // has already moved up to the write pointer.
   logic [8:0] write_plus_one;
   logic [8:0] write_plus_two;
   logic [8:0] commit_plus_one;
+  logic [8:0] commit_plus_two;
+  logic [8:0] write_base;
+  logic [8:0] write_base_plus_one;
+  logic [8:0] write_base_plus_two;
   logic [8:0] write_second;
   logic [8:0] commit_first;
+  logic [8:0] write_after;
+  logic [8:0] commit_after;
   logic [8:0] write_next;
   logic [8:0] commit_next;
   logic       append;
@@ -148,13 +186,24 @@ module tdu_spec_window
   assign write_plus_one = write_pointer + 9'd1;
   assign write_plus_two = write_pointer + 9'd2;
   assign commit_plus_one = commit_pointer + 9'd1;
-  assign write_second = cancel[0] ? commit_pointer : write[0] ? write_plus_one : write_pointer;
-  assign sequence_number[0] = write_pointer;
+  assign commit_plus_two = commit_pointer + 9'd2;
+  assign write_base = lead_cancel && !flush_request ? commit_pointer : write_pointer;
+  assign write_base_plus_one = lead_cancel && !flush_request ? commit_plus_one : write_plus_one;
+  assign write_base_plus_two = lead_cancel && !flush_request ? commit_plus_two : write_plus_two;
+
+  // A cancel in the first slot keeps what a flush of the same cycle committed.
+  logic [8:0] kept_pointer;
+  logic [8:0] kept_plus_one;
+
+  assign kept_pointer = flush_request ? write_pointer : commit_pointer;
+  assign kept_plus_one = flush_request ? write_plus_one : commit_plus_one;
+  assign write_second = cancel[0] ? kept_pointer : write[0] ? write_base_plus_one : write_base;
+  assign sequence_number[0] = write_base;
   assign sequence_number[1] = write_second;
 
   always_comb begin
-    if (flush || (done[0] && is_commit[0])) begin
-      commit_first = write_pointer;
+    if (flush || lead_taken || (done[0] && is_commit[0])) begin
+      commit_first = write_base;
     end else if (implicit[0]) begin
       commit_first = write_plus_one;
     end else begin
@@ -162,22 +211,25 @@ module tdu_spec_window
     end
 
     if (cancel[1]) begin
-      write_next = commit_first;
+      write_after = commit_first;
     end else if (cancel[0]) begin
-      write_next = write[1] ? commit_plus_one : commit_pointer;
+      write_after = write[1] ? kept_plus_one : kept_pointer;
     end else if (write[1]) begin
-      write_next = write[0] ? write_plus_two : write_plus_one;
+      write_after = write[0] ? write_base_plus_two : write_base_plus_one;
     end else begin
-      write_next = write[0] ? write_plus_one : write_pointer;
+      write_after = write[0] ? write_base_plus_one : write_base;
     end
 
     if (done[1] && is_commit[1]) begin
-      commit_next = write_second;
+      commit_after = write_second;
     end else if (implicit[1]) begin
-      commit_next = write[0] ? write_plus_two : write_plus_one;
+      commit_after = write[0] ? write_plus_two : write_plus_one;
     end else begin
-      commit_next = commit_first;
+      commit_after = commit_first;
     end
+
+    write_next = tail_cancel ? commit_after : write_after;
+    commit_next = tail_commit ? write_after : commit_after;
 
     append = flush || implicit[0] || implicit[1];
     if (flush) begin
@@ -190,6 +242,10 @@ module tdu_spec_window
   end
 
   // counts
+  logic [8:0] speculative_head;
+  logic [8:0] timestamps_head;
+  logic [8:0] speculative_after;
+  logic [8:0] timestamps_after;
   logic [8:0] speculative_first;
   logic [8:0] speculative_second;
   logic [8:0] speculative_next;
@@ -211,8 +267,10 @@ module tdu_spec_window
   logic [8:0] timestamps_two;
   logic [1:0] write_count;
 
-  assign speculative_first = flush_request ? '0 : speculative;
-  assign timestamps_first = flush_request ? '0 : speculative_timestamps;
+  assign speculative_head = flush_request ? '0 : speculative;
+  assign timestamps_head = flush_request ? '0 : speculative_timestamps;
+  assign speculative_first = lead_taken ? '0 : speculative_head;
+  assign timestamps_first = lead_taken ? '0 : timestamps_head;
   assign speculative_one = speculative_first + 9'd1;
   assign speculative_two = speculative_first + 9'd2;
   assign timestamps_one = timestamps_first + 9'd1;
@@ -225,20 +283,38 @@ module tdu_spec_window
 
   always_comb begin
     if (clear[1]) begin
-      speculative_next = '0;
-      speculative_timestamps_next = '0;
+      speculative_after = '0;
+      timestamps_after = '0;
     end else if (clear[0]) begin
-      speculative_next = 9'(write[1]);
-      speculative_timestamps_next = 9'(write[1] && is_timestamp[1]);
+      speculative_after = 9'(write[1]);
+      timestamps_after = 9'(write[1] && is_timestamp[1]);
     end else begin
-      speculative_next = count_up(speculative_first, speculative_one, speculative_two, write_count);
-      speculative_timestamps_next = count_up(timestamps_first, timestamps_one, timestamps_two,
-                                             timestamps_written);
+      speculative_after = count_up(speculative_first, speculative_one, speculative_two, write_count);
+      timestamps_after = count_up(timestamps_first, timestamps_one, timestamps_two, timestamps_written);
     end
   end
 
-  assign records_removed = cancel[0] ? speculative_first : cancel[1] ? speculative_second : '0;
-  assign timestamps_removed = cancel[0] ? timestamps_first : cancel[1] ? timestamps_second : '0;
+  assign speculative_next = tail_commit || tail_cancel ? '0 : speculative_after;
+  assign speculative_timestamps_next = tail_commit || tail_cancel ? '0 : timestamps_after;
+
+  always_comb begin
+    if (lead_cancel) begin
+      records_removed = speculative_head;
+      timestamps_removed = timestamps_head;
+    end else if (cancel[0]) begin
+      records_removed = speculative_first;
+      timestamps_removed = timestamps_first;
+    end else if (cancel[1]) begin
+      records_removed = speculative_second;
+      timestamps_removed = timestamps_second;
+    end else if (tail_cancel) begin
+      records_removed = speculative_after;
+      timestamps_removed = timestamps_after;
+    end else begin
+      records_removed = '0;
+      timestamps_removed = '0;
+    end
+  end
 
   // Reads, cancels and sent timestamps are counted a cycle late, so the
   // window and rec_hold are held one cycle longer. A timestamp written now
@@ -279,7 +355,8 @@ module tdu_spec_window
       read_held <= read_count;
       released_timestamps <= timestamps_removed;
       speculative <= speculative_next;
-      speculative_zero <= clear[1] || (clear[0] ? !write[1] : first_empty && write_count == 2'd0);
+      speculative_zero <= tail_commit || tail_cancel || clear[1]
+                          || (clear[0] ? !write[1] : first_empty && write_count == 2'd0);
       speculative_full <= speculative_next == CAPACITY - 9'd1;
       speculative_almost_full <= speculative_next == CAPACITY - 9'd2;
       speculative_timestamps <= speculative_timestamps_next;
@@ -438,6 +515,10 @@ module tdu_spec_window
     if (reset_last && rst === 1'b1)
       reset_seen <= 1'b1;
   end
+
+  // the event comes only with two records
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+                   entry_event -> entry_valid == 2'b11 && is_record[0] && is_record[1]);
 
   // with both ranges in use the next implicit commit must extend the second
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
