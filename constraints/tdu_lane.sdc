@@ -5,7 +5,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 set period [dict get {func 1176 shift 10000} $mode]
-set budget [expr {$period / 2.0}]
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -40,29 +39,38 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 }
 set_load 5 [all_outputs]
 
-# port budgets, half the period on each side of the boundary
+# port budgets
+# Rebudgeted once from flat timing of the routed hierarchy: each group's -max leaves the outside its
+# measured SS delay and part of the path's slack, and each -min is the measured FF outside delay
+# less 20 ps for the tap spread. Shift keeps half the period on each side.
 set outside [at_mean_arrival core_clk]
+proc port_budget {func shift} {
+  global mode
+  expr {$mode eq "shift" ? $shift : $func}
+}
 
 # input slot
-set_input_delay {*}$outside -max $budget [get_ports {slot_valid slot_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {slot_valid slot_data[*]}]
-set_output_delay {*}$outside -max $budget [get_ports slot_credit]
-set_output_delay {*}$outside -min 0 [get_ports slot_credit]
+set_input_delay {*}$outside -max [port_budget 730 5000] [get_ports {slot_valid slot_data[*]}]
+set_input_delay {*}$outside -min [port_budget 25 0] [get_ports {slot_valid slot_data[*]}]
+set_output_delay {*}$outside -max [port_budget 675 5000] [get_ports slot_credit]
+set_output_delay {*}$outside -min [port_budget 60 0] [get_ports slot_credit]
 
 # record bus
-set_output_delay {*}$outside -max $budget [get_ports {rec_valid[*] rec_data[*] rec_hold}]
-set_output_delay {*}$outside -min 0 [get_ports {rec_valid[*] rec_data[*] rec_hold}]
-set_input_delay {*}$outside -max $budget [get_ports {rec_credit rec_flush}]
-set_input_delay {*}$outside -min 0 [get_ports {rec_credit rec_flush}]
+set_output_delay {*}$outside -max [port_budget 700 5000] [get_ports {rec_valid[*] rec_data[*] rec_hold}]
+set_output_delay {*}$outside -min [port_budget 35 0] [get_ports {rec_valid[*] rec_data[*] rec_hold}]
+set_input_delay {*}$outside -max [port_budget 785 5000] [get_ports {rec_credit rec_flush}]
+set_input_delay {*}$outside -min [port_budget 75 0] [get_ports {rec_credit rec_flush}]
 
 # configuration
-set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max [port_budget 800 5000] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min [port_budget 45 0] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max [port_budget 610 5000] [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # reset and test
-set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [port_budget 735 5000] [get_ports rst_n]
+set_input_delay {*}$outside -min [port_budget 85 0] [get_ports rst_n]
+set_input_delay {*}$outside -max [port_budget 910 5000] [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min [port_budget 5 0] [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max [port_budget 675 5000] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

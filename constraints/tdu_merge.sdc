@@ -5,7 +5,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 set period [dict get {func 1176 shift 10000} $mode]
-set budget [expr {$period / 2.0}]
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -38,33 +37,51 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 }
 set_load 5 [all_outputs]
 
-# port budgets, half the period on each side of the boundary
+# port budgets
+# Rebudgeted once from flat timing of the routed hierarchy: each group's -max leaves the outside its
+# measured SS delay and part of the path's slack, and each -min is the measured FF outside delay
+# less 20 ps for the tap spread. Shift keeps half the period on each side.
 set outside [at_mean_arrival core_clk]
+proc port_budget {func shift} {
+  global mode
+  expr {$mode eq "shift" ? $shift : $func}
+}
 
-# record buses of the four lanes
-foreach lane {0 1 2 3} {
+# record buses of the four lanes, as max and min for the records in and the credits out
+set record_budgets {
+  0 {755 65 690 70}
+  1 {720 60 620 55}
+  2 {770 60 710 105}
+  3 {720 65 670 70}
+}
+dict for {lane budgets} $record_budgets {
+  lassign $budgets input_max input_min output_max output_min
   set inputs [get_ports [list rec${lane}_valid[*] rec${lane}_data[*] rec${lane}_hold]]
   set outputs [get_ports [list rec${lane}_credit rec${lane}_flush]]
-  set_input_delay {*}$outside -max $budget $inputs
-  set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max $budget $outputs
-  set_output_delay {*}$outside -min 0 $outputs
+  set_input_delay {*}$outside -max [port_budget $input_max 5000] $inputs
+  set_input_delay {*}$outside -min [port_budget $input_min 0] $inputs
+  set_output_delay {*}$outside -max [port_budget $output_max 5000] $outputs
+  set_output_delay {*}$outside -min [port_budget $output_min 0] $outputs
 }
 
 # capture stream
-set_output_delay {*}$outside -max $budget [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}]
+set_output_delay {*}$outside -max [port_budget 630 5000] [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}]
-set_input_delay {*}$outside -max $budget [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max [port_budget 560 5000] [get_ports m_axis_tready]
+set_input_delay {*}$outside -min [port_budget 115 0] [get_ports m_axis_tready]
 
 # configuration and events
-set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata[*] evt_error[*] evt_spec[*] evt_release evt_flush}]
+# the event outputs reach the top's registers 2 ps ahead of the merge's mean clock at FF, so their
+# -min of 0 relies on the 44 ps of flat hold slack on those paths
+set_input_delay {*}$outside -max [port_budget 755 5000] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min [port_budget 65 0] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max [port_budget 550 5000] [get_ports {cfg_ack cfg_rdata[*] evt_error[*] evt_spec[*] evt_release evt_flush}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*] evt_error[*] evt_spec[*] evt_release evt_flush}]
 
 # reset and test
-set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [port_budget 615 5000] [get_ports rst_n]
+set_input_delay {*}$outside -min [port_budget 95 0] [get_ports rst_n]
+set_input_delay {*}$outside -max [port_budget 825 5000] [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min [port_budget 150 0] [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max [port_budget 580 5000] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min [port_budget 60 0] [get_ports {scan_out[*]}]

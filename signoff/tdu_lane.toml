@@ -14,12 +14,51 @@ sdc = ["constraints/tdu_lane.sdc"]
 name = "shift"
 sdc = ["constraints/tdu_lane.sdc"]
 
-# port budgets, half the period on each side of the boundary, since every port is registered
+# port budgets, rebudgeted once from flat timing of the routed hierarchy, as the constraints set them
 [[timing.port]]
-name = ["*"]
+name = ["slot_valid", "slot_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.025, 0.730]
+
+[[timing.port]]
+name = ["slot_credit"]
+modes = ["func"]
+output_ns = [0.060, 0.675]
+
+[[timing.port]]
+name = ["rec_valid*", "rec_data*", "rec_hold"]
+modes = ["func"]
+output_ns = [0.035, 0.700]
+
+[[timing.port]]
+name = ["rec_credit", "rec_flush"]
+modes = ["func"]
+input_ns = [0.075, 0.785]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.045, 0.800]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.000, 0.610]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.085, 0.735]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.005, 0.910]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.000, 0.675]
 
 [[timing.port]]
 name = ["*"]

@@ -14,12 +14,81 @@ sdc = ["constraints/tdu_merge.sdc"]
 name = "shift"
 sdc = ["constraints/tdu_merge.sdc"]
 
-# port budgets, half the period on each side of the boundary, since every port is registered
+# port budgets, rebudgeted once from flat timing of the routed hierarchy, as the constraints set them
 [[timing.port]]
-name = ["*"]
+name = ["rec0_valid*", "rec0_data*", "rec0_hold"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.065, 0.755]
+
+[[timing.port]]
+name = ["rec0_credit", "rec0_flush"]
+modes = ["func"]
+output_ns = [0.070, 0.690]
+
+[[timing.port]]
+name = ["rec1_valid*", "rec1_data*", "rec1_hold"]
+modes = ["func"]
+input_ns = [0.060, 0.720]
+
+[[timing.port]]
+name = ["rec1_credit", "rec1_flush"]
+modes = ["func"]
+output_ns = [0.055, 0.620]
+
+[[timing.port]]
+name = ["rec2_valid*", "rec2_data*", "rec2_hold"]
+modes = ["func"]
+input_ns = [0.060, 0.770]
+
+[[timing.port]]
+name = ["rec2_credit", "rec2_flush"]
+modes = ["func"]
+output_ns = [0.105, 0.710]
+
+[[timing.port]]
+name = ["rec3_valid*", "rec3_data*", "rec3_hold"]
+modes = ["func"]
+input_ns = [0.065, 0.720]
+
+[[timing.port]]
+name = ["rec3_credit", "rec3_flush"]
+modes = ["func"]
+output_ns = [0.070, 0.670]
+
+[[timing.port]]
+name = ["m_axis_tvalid", "m_axis_tdata*", "m_axis_tkeep*", "m_axis_tlast"]
+modes = ["func"]
+output_ns = [0.000, 0.630]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func"]
+input_ns = [0.115, 0.560]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.065, 0.755]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*", "evt_error*", "evt_spec*", "evt_release", "evt_flush"]
+modes = ["func"]
+output_ns = [0.000, 0.550]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.095, 0.615]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.150, 0.825]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.060, 0.580]
 
 [[timing.port]]
 name = ["*"]

@@ -2,7 +2,7 @@ top_build = build/tdu_top
 top_blocks = $(top_build)/blocks
 top_flow = $(call flow,tdu_top)
 
-.PHONY: top-views top-cts top-route top-final top-timing top-taps top-flat top-drop top-picture
+.PHONY: top-views top-cts top-route top-final top-timing top-taps top-flat top-budgets top-drop top-picture
 
 # the partitions' views as they stood when the top was started, so that a partition run in the
 # meantime leaves the top's stages consistent
@@ -69,6 +69,19 @@ top-flat:
 	SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc && )) true
 	test `grep -c '^PASS timing' $(flat_dir)/timing.txt` -eq 4
 	test `grep -c '^PASS' $(flat_dir)/clock.txt` -eq 4
+
+# each partition port group's split of the period in flat timing, func at SS then FF, and the budgets
+# proposed from it; the second corner's session joins both tables
+budget_dir = $(CURDIR)/$(top_build)/budgets
+top-budgets:
+	mkdir -p $(flat_dir) $(budget_dir)
+	rm -f $(budget_dir)/budgets_slow.txt $(budget_dir)/budgets_fast.txt $(budget_dir)/budgets.txt $(budget_dir)/proposal.txt
+	$(foreach level,$(BLOCKS_tdu_top) tdu_top,$(top_flow) run RUN_SCRIPT=$(CURDIR)/scripts/flat_inputs.tcl \
+	RUN_LOG_NAME_STEM=flat_inputs_$(level) FLAT_LEVEL=$(level) FLAT_DIR=$(flat_dir) $(flat_from) && ) true
+	$(foreach corner,slow fast,$(top_flow) run RUN_SCRIPT=$(CURDIR)/scripts/port_budgets.tcl \
+	RUN_LOG_NAME_STEM=budgets_$(corner) FLAT_DIR=$(flat_dir) BUDGET_DIR=$(budget_dir) BUDGET_CORNER=$(corner) \
+	SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc && ) true
+	test -s $(budget_dir)/proposal.txt
 
 # static drop across the levels, the top's at each partition plus the partition's own, per rail,
 # from every level's whole sign-off run
