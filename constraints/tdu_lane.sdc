@@ -42,7 +42,7 @@ set_load 5 [all_outputs]
 # port budgets
 # Rebudgeted once from flat timing of the routed hierarchy: each group's -max leaves the outside its
 # measured SS delay and part of the path's slack, and each -min is the measured FF outside delay
-# less 20 ps for the tap spread. Shift keeps half the period on each side.
+# less 20 ps for the tap spread. Shift keeps half its period for -max, and the same -min.
 set outside [at_mean_arrival core_clk]
 proc port_budget {func shift} {
   global mode
@@ -51,26 +51,31 @@ proc port_budget {func shift} {
 
 # input slot
 set_input_delay {*}$outside -max [port_budget 730 5000] [get_ports {slot_valid slot_data[*]}]
-set_input_delay {*}$outside -min [port_budget 25 0] [get_ports {slot_valid slot_data[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {slot_valid slot_data[*]}]
 set_output_delay {*}$outside -max [port_budget 675 5000] [get_ports slot_credit]
-set_output_delay {*}$outside -min [port_budget 60 0] [get_ports slot_credit]
+set_output_delay {*}$outside -min 60 [get_ports slot_credit]
 
 # record bus
 set_output_delay {*}$outside -max [port_budget 700 5000] [get_ports {rec_valid[*] rec_data[*] rec_hold}]
-set_output_delay {*}$outside -min [port_budget 35 0] [get_ports {rec_valid[*] rec_data[*] rec_hold}]
+set_output_delay {*}$outside -min 35 [get_ports {rec_valid[*] rec_data[*] rec_hold}]
 set_input_delay {*}$outside -max [port_budget 785 5000] [get_ports {rec_credit rec_flush}]
-set_input_delay {*}$outside -min [port_budget 75 0] [get_ports {rec_credit rec_flush}]
+set_input_delay {*}$outside -min 75 [get_ports {rec_credit rec_flush}]
 
 # configuration
 set_input_delay {*}$outside -max [port_budget 800 5000] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min [port_budget 45 0] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 45 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max [port_budget 610 5000] [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # reset and test
 set_input_delay {*}$outside -max [port_budget 735 5000] [get_ports rst_n]
-set_input_delay {*}$outside -min [port_budget 85 0] [get_ports rst_n]
-set_input_delay {*}$outside -max [port_budget 910 5000] [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min [port_budget 5 0] [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 85 [get_ports rst_n]
+set_input_delay {*}$outside -max [port_budget 910 5000] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 5 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [port_budget 675 5000] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en and test_mode are held in each mode, so flat timing gives them no split; they keep half
+# the period, since the flow times scan_en to every scan flop and clock gate
+set_input_delay {*}$outside -max [port_budget 588 5000] [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

@@ -40,7 +40,7 @@ set_load 5 [all_outputs]
 # port budgets
 # Rebudgeted once from flat timing of the routed hierarchy: each group's -max leaves the outside its
 # measured SS delay and part of the path's slack, and each -min is the measured FF outside delay
-# less 20 ps for the tap spread. Shift keeps half the period on each side.
+# less 20 ps for the tap spread. Shift keeps half its period for -max, and the same -min.
 set outside [at_mean_arrival core_clk]
 proc port_budget {func shift} {
   global mode
@@ -59,29 +59,34 @@ dict for {lane budgets} $record_budgets {
   set inputs [get_ports [list rec${lane}_valid[*] rec${lane}_data[*] rec${lane}_hold]]
   set outputs [get_ports [list rec${lane}_credit rec${lane}_flush]]
   set_input_delay {*}$outside -max [port_budget $input_max 5000] $inputs
-  set_input_delay {*}$outside -min [port_budget $input_min 0] $inputs
+  set_input_delay {*}$outside -min $input_min $inputs
   set_output_delay {*}$outside -max [port_budget $output_max 5000] $outputs
-  set_output_delay {*}$outside -min [port_budget $output_min 0] $outputs
+  set_output_delay {*}$outside -min $output_min $outputs
 }
 
 # capture stream
 set_output_delay {*}$outside -max [port_budget 630 5000] [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}]
 set_input_delay {*}$outside -max [port_budget 560 5000] [get_ports m_axis_tready]
-set_input_delay {*}$outside -min [port_budget 115 0] [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 115 [get_ports m_axis_tready]
 
 # configuration and events
 # the event outputs reach the top's registers 2 ps ahead of the merge's mean clock at FF, so their
 # -min of 0 relies on the 44 ps of flat hold slack on those paths
 set_input_delay {*}$outside -max [port_budget 755 5000] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min [port_budget 65 0] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 65 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max [port_budget 550 5000] [get_ports {cfg_ack cfg_rdata[*] evt_error[*] evt_spec[*] evt_release evt_flush}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*] evt_error[*] evt_spec[*] evt_release evt_flush}]
 
 # reset and test
 set_input_delay {*}$outside -max [port_budget 615 5000] [get_ports rst_n]
-set_input_delay {*}$outside -min [port_budget 95 0] [get_ports rst_n]
-set_input_delay {*}$outside -max [port_budget 825 5000] [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min [port_budget 150 0] [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 95 [get_ports rst_n]
+set_input_delay {*}$outside -max [port_budget 825 5000] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 150 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [port_budget 580 5000] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min [port_budget 60 0] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 60 [get_ports {scan_out[*]}]
+
+# scan_en and test_mode are held in each mode, so flat timing gives them no split; they keep half
+# the period, since the flow times scan_en to every scan flop and clock gate
+set_input_delay {*}$outside -max [port_budget 588 5000] [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

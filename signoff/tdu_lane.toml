@@ -51,20 +51,70 @@ modes = ["func"]
 input_ns = [0.085, 0.735]
 
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.005, 0.910]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.000, 0.588]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.000, 0.675]
 
+# in shift, half the period for the maximum and the same minimum
 [[timing.port]]
-name = ["*"]
+name = ["slot_valid", "slot_data*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.025, 5.000]
+
+[[timing.port]]
+name = ["slot_credit"]
+modes = ["shift"]
+output_ns = [0.060, 5.000]
+
+[[timing.port]]
+name = ["rec_valid*", "rec_data*", "rec_hold"]
+modes = ["shift"]
+output_ns = [0.035, 5.000]
+
+[[timing.port]]
+name = ["rec_credit", "rec_flush"]
+modes = ["shift"]
+input_ns = [0.075, 5.000]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.045, 5.000]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.085, 5.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.005, 5.000]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.000, 5.000]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.000, 5.000]
 
 [[timing.port]]
 name = ["*"]

@@ -81,20 +81,100 @@ modes = ["func"]
 input_ns = [0.095, 0.615]
 
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.150, 0.825]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.000, 0.588]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.060, 0.580]
 
+# in shift, half the period for the maximum and the same minimum
 [[timing.port]]
-name = ["*"]
+name = ["rec0_valid*", "rec0_data*", "rec0_hold"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.065, 5.000]
+
+[[timing.port]]
+name = ["rec0_credit", "rec0_flush"]
+modes = ["shift"]
+output_ns = [0.070, 5.000]
+
+[[timing.port]]
+name = ["rec1_valid*", "rec1_data*", "rec1_hold"]
+modes = ["shift"]
+input_ns = [0.060, 5.000]
+
+[[timing.port]]
+name = ["rec1_credit", "rec1_flush"]
+modes = ["shift"]
+output_ns = [0.055, 5.000]
+
+[[timing.port]]
+name = ["rec2_valid*", "rec2_data*", "rec2_hold"]
+modes = ["shift"]
+input_ns = [0.060, 5.000]
+
+[[timing.port]]
+name = ["rec2_credit", "rec2_flush"]
+modes = ["shift"]
+output_ns = [0.105, 5.000]
+
+[[timing.port]]
+name = ["rec3_valid*", "rec3_data*", "rec3_hold"]
+modes = ["shift"]
+input_ns = [0.065, 5.000]
+
+[[timing.port]]
+name = ["rec3_credit", "rec3_flush"]
+modes = ["shift"]
+output_ns = [0.070, 5.000]
+
+[[timing.port]]
+name = ["m_axis_tvalid", "m_axis_tdata*", "m_axis_tkeep*", "m_axis_tlast"]
+modes = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["shift"]
+input_ns = [0.115, 5.000]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.065, 5.000]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*", "evt_error*", "evt_spec*", "evt_release", "evt_flush"]
+modes = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.095, 5.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.150, 5.000]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.000, 5.000]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.060, 5.000]
 
 [[timing.port]]
 name = ["*"]
