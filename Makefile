@@ -126,15 +126,20 @@ build/%/reports/6_final_timing.txt: build/%/6_final.odb build/%/6_final.spef scr
 
 final-report-%: build/$$($$*)/reports/6_final_timing.txt ;
 
-# own checks on a routed partition: hold buffer and SLVT shares, utilization beside the sign-off
-# figure, and the ports' edges with a global route free of overflow; each runs, then all are judged
-OWN_CHECKS = hold_share slvt_share utilization
+# own checks on a routed level: hold buffer and SLVT shares; in a partition, utilization beside the
+# sign-off figure, and the ports' edges with a global route free of overflow; at the top, the plain
+# channels' widths; each runs, then all are judged
+OWN_CHECKS_tdu_lane = hold_share slvt_share utilization
+OWN_CHECKS_tdu_merge = hold_share slvt_share utilization
+OWN_CHECKS_tdu_top = hold_share slvt_share channels
+GRT_CHECKS_tdu_lane = pins_overflow
+GRT_CHECKS_tdu_merge = pins_overflow
 own_check = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_$(2).tcl RUN_LOG_NAME_STEM=check_$(2) \
 	STAGE_ODB=$(CURDIR)/build/$(1)/$(3).odb SIGNOFF_REPORT=$(CURDIR)/build/signoff/$(1)/report.json
 
 owncheck-%: build/$$($$*)/6_final.odb build/$$($$*)/5_1_grt.odb
-	failed=0; $(foreach check,$(OWN_CHECKS),$(call own_check,$($*),$(check),6_final) || failed=1; ) \
-	$(call own_check,$($*),pins_overflow,5_1_grt) || failed=1; test $$failed = 0
+	failed=0; $(foreach check,$(OWN_CHECKS_$($*)),$(call own_check,$($*),$(check),6_final) || failed=1; ) \
+	$(foreach check,$(GRT_CHECKS_$($*)),$(call own_check,$($*),$(check),5_1_grt) || failed=1; ) test $$failed = 0
 
 # checks on a placed level: the constraints in every mode, then the floorplan, scan and supply targets
 CHECK_MODES = func shift

@@ -45,5 +45,20 @@ the lane in its trial outline, 115.776 um    ``CHECK FAIL utilization: 51.7% is 
 ``rec2_data[5]`` moved to the merge's west   ``FAULT: port rec2_data[5] on the left edge, not right``
 ===========================================  ==============================================================
 
-The overflow half of the last check failed on the real lane, whose fresh global route has two gcell
-edges one track over their adjusted capacity. That miss stands in the sign-off pending file.
+The overflow half of the last check failed on the real lane, whose fresh global route had two gcell
+edges one track over their adjusted capacity (332 on the lane of the throughput change). That miss stands in the sign-off pending file.
+
+Plain channels of the top
+-------------------------
+
+``make owncheck-top`` runs the hold-buffer and SLVT shares on the routed top and measures every
+plain channel between two partitions that face each other in x (``scripts/check_channels.tcl``).
+With ``u_merge`` moved 3 um east in a copy of the routed top it failed::
+
+    channel u_lane0 to u_merge: 13.37 um
+    channel u_merge to u_lane2: 6.61 um
+    widest plain channel 13.37 um (limit 12 um)
+    CHECK FAIL channels
+
+On the routed lane, which holds no partition, it failed with ``CHECK FAIL channels: 0 hardened
+partitions placed, so there is no channel``.
