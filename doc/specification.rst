@@ -428,17 +428,19 @@ routed layout.
 ============ ================== ============== ===================
 level        die (um)           utilization    routed
 ============ ================== ============== ===================
-lane         112.32 x 112.32    54%            53.1%
-merge        83.70 x 150.93     52%            52.0%
+lane         112.32 x 112.32    54%            54.5%
+merge        81.97 x 150.93     52%            52.1%
 top          328.32 x 250.56    not set        not applicable
 ============ ================== ============== ===================
 
-The routed lane holds 6,601 um2 (1,625 um2 of it the four SRAMs), so 54%
-needs a core of 12,224 um2, 110.6 um square. On the grid the die is 112.32
-um square with a core of 111.24 um, which gives 53.3%. The next width down
-would give 54.2% and leave no room for an ECO. The merge's height is set by
-two macro columns of four regfiles with a 15 um gap at mid-height, and its
-routed 6,446 um2 at 52% give a core 82.6 um wide.
+The routed lane holds 6,749 um2 (1,625 um2 of it the four SRAMs), so 54%
+needs a core of 12,498 um2, 111.8 um square. On the grid the die is 112.32
+um square with a core of 111.24 um, which gives 54.5%. The merge's height is
+set by two macro columns of four regfiles with a 15 um gap at mid-height,
+and its routed 6,316 um2 at 52% give a core 80.9 um wide, 1,498 sites, so
+the die is 81.97 um wide. The port budgets that flat timing gave the
+partitions took most of the merge's hold buffers away, which is why its
+outline is one grid step narrower than the first routed merge's.
 
 The lanes sit in the four corners, the east pair mirrored (MY), with their
 macros along their outer edges and their pins on the edge that faces the

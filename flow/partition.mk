@@ -10,7 +10,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_partition.tcl
 export PARTITION_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints/$(DESIGN_NAME).sdc)
 
 # timing repair, at both corners
-export HOLD_SLACK_MARGIN = 10
+# the routed lane lost 15 ps of hold on a scan input against the margin kept after the tree
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # finishing

@@ -4,10 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 include $(FLOW_SCRIPTS)/../partition.mk
 
 # floorplan
-# core of 555 rows by 1530 sites: four FIFO macros and a 15 um gap in each column, two rows of margin;
+# core of 555 rows by 1498 sites: four FIFO macros and a 15 um gap in each column, two rows of margin;
 # the width is sized for 52% routed utilization, derived in the run records
-export DIE_AREA = 0 0 83.70 150.93
-export CORE_AREA = 0.54 0.54 83.16 150.39
+export DIE_AREA = 0 0 81.972 150.93
+export CORE_AREA = 0.54 0.54 81.432 150.39
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/merge_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
