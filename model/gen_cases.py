@@ -333,12 +333,14 @@ def case_staggered(protocol):
         stream = Stream(protocol, seed=4100 + lane)
         stream.sync(junk_bytes(generator, 2 * lane + 1))
         stream.commit()
+        first = 8 + lane * interval // 4
         if lane == 0:
-            # a window of nine timestamps that a cancel removes
-            for number in range(9):
+            # more than 32 speculative timestamps, which a cancel removes
+            for number in range(34):
                 stream.timestamp(0x2000_0040_0000 + number)
             stream.cancel()
-        stamps = stamp_schedule(8 + lane * interval // 4, interval, 1180)
+            first += interval
+        stamps = stamp_schedule(first, interval, 1180)
         Traffic(stream, (), [0, 1, 2, 3, protocol.contexts + 1 if protocol.contexts < 31 else 4],
                 rate=0.9, stamps=stamps, base_time=0x2000_0040_0000, cancels=False).run(1190)
         stream.commit()
@@ -495,6 +497,31 @@ def case_cancel(protocol):
     stream.pads(6)
     stream.error(0x80, bytes([0x21, 0x44, 0x83, 0x21, 0x48]))
     stream.commit()
+
+    # a return that ends at byte 5, whose target bytes and the pads after it
+    # look like a sync ending in the bad header at byte 2 of the next slot
+    stream.align()
+    stream.pads(6)
+    stream.ret(target=0x00_0001_2340)
+    stream.pads(4)
+    stream.error(0x80, bytes([0x83, 0x85, 0x21, 0x10, 0x0C]))
+    stream.commit()
+
+    # a checkpoint whose top index is above 3, restored by a cancel that
+    # shares a slot with the first pop
+    stream.context(n - 2)
+    stream.align()
+    for address in (0x6100, 0x6200, 0x6300, 0x6400, 0x6500):
+        stream.call(address=address)
+    stream.commit()
+    stream.ret()
+    stream.call(address=0x6E00)
+    stream.align()
+    stream.cancel()
+    for _ in range(5):
+        stream.ret()
+    stream.commit()
+
     stream.context(1)
     stream.align()
     for address in (0x1100, 0x1200, 0x1300):

@@ -878,9 +878,9 @@ module tdu_tb;
         $display("lane beats per 1000 cycles %0d over %0d cycles, %0d stalls",
                  rate, trace.window_end_cycle - trace.window_start_cycle,
                  trace.window_end_stalls - trace.window_start_stalls);
-        if (rate < 1000)
-          fail($sformatf("%0d beats per 1000 cycles in the measurement window, expected 1000", rate));
       end
+      if (rate < 1000)
+        fail($sformatf("%0d beats per 1000 cycles in the measurement window, expected 1000", rate));
     end
 
     if (test_name == "registers") begin
