@@ -35,7 +35,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# a partition output drives a top wire of up to about 60 um across a channel, some 15 fF with the
+# far pin, so its port buffer is sized for that load and the top needs no repeater right at the pin
+set_load 15 [all_outputs]
 
 # port budgets
 # Rebudgeted once from flat timing of the routed hierarchy: each group's -max leaves the outside its

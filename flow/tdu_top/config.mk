@@ -50,7 +50,7 @@ export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export HTREE_REPORT = $(TOP_BUILD)/reports/htree_build.txt
 # the partitions clock their SRAMs on an early branch, about 40 ps ahead of their registers
 export HTREE_SRAM_LEAD = 40
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing
