@@ -23,3 +23,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # the cells fill about 42% of the core beside the macros; at 0.60 they were packed in its middle
 # and the global route overflowed there
 export PLACE_DENSITY = 0.50
+
+# timing repair
+# The routed lane's netlist differed from the synthesized one at 32 stack registers after the repair
+# behind the tree had swapped pins and rebuilt logic cones, so the lane's repair keeps the
+# synthesized logic and only sizes and buffers.
+export SKIP_PIN_SWAP = 1
