@@ -8,7 +8,8 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# the scan inputs that a net reaches directly or through repeaters, and the way in to scan_out
+# the scan inputs that a net reaches directly or through repeaters, and the way in to scan_out: the
+# input of the repeater that drives the port, since the repeaters ahead of it can also feed logic
 proc chain_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -22,14 +23,17 @@ proc chain_loads {net} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
         foreach load [chain_loads $next] {
-          lappend found [expr {[lindex $load 0] eq "out" ? [list out [lindex $load 1] $iterm] : $load}]
+          if {[lindex $load 0] eq "out" && [lindex $load 2] eq ""} {
+            set load [list out [lindex $load 1] $iterm]
+          }
+          lappend found $load
         }
       }
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list out [$bterm getName] $bterm]
+      lappend found [list out [$bterm getName] ""]
     }
   }
   return $found
@@ -53,7 +57,7 @@ foreach bterm [$block getBTerms] {
     }
     lassign [lindex $loads 0] kind object iterm
     if {$kind eq "out"} {
-      set tail $iterm
+      set tail [expr {$iterm eq "" ? [$block findBTerm $object] : $iterm}]
       break
     }
     if {$head eq ""} {

@@ -25,7 +25,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.50
 
 # timing repair
-# The routed lane's netlist differed from the synthesized one at 32 stack registers after the repair
-# behind the tree had swapped pins and rebuilt logic cones, so the lane's repair keeps the
-# synthesized logic and only sizes and buffers.
+# The repair behind the tree swaps no pins and rebuilds no logic cones in the lane. This was set
+# while tracing why sign-off finds 32 stack registers of the routed lane unlike the synthesized
+# netlist; the difference stayed, and the routed lane of the sign-off run was built this way.
 export SKIP_PIN_SWAP = 1
