@@ -15,10 +15,11 @@ id    severity  failing case                                  fix               
 ====  ========  ============================================  ============================================  ============================================
 R1    high      Two short returns in one slot in one context  Call, return and exception packets are eight  Bench run returns passes at 1,000 slots per
                 need two stack operations a cycle, halving    bytes, so at most one stack operation starts  1,000 cycles, with the lane's return-latency
-                the lane's rate, and the second return        per slot on average, and the lane takes one   assertions. The workload run reads 992 and
-                reaches the window after seven cycles.        slot a cycle while each slot starts at most   is listed as open (a stack refill after a
-                                                              two packets and gives two records.            cancel and a commit beside two records each
-                                                                                                            cost a cycle).
+                the lane's rate, and the second return        per slot on average, and the lane takes one   assertions. The workload run reads 1000 and
+                reaches the window after seven cycles.        slot a cycle while each slot starts at most   fails below it, after the lane's stack read
+                                                              two packets and gives two records.            was moved into L4 and the window took a
+                                                                                                            commit or cancel beside two records (row
+                                                                                                            S7).
 R2    high      Strict timestamp order with staggered lane    Order by timestamp interval, so lanes drain   Bench run staggered passes, with 8,882 order
                 times lets only the oldest lane drain, and    in parallel between timestamps and an empty   checks.
                 every lane falls to about half rate.          lane holds nobody back.
@@ -39,28 +40,30 @@ R7    medium    An exception in every slot starves            A configuration ac
                 configuration writes of the vector table,     cycle, and the 64-bit entry is written in
                 and a lookup between the two word writes      one cycle from a held low word.
                 returns a torn entry.
-R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 47.9 ps of
-                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 32.5 ps at FF over 36,646
-                reaches 107 ps.                                                                             registers.
+R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 43.1 ps of
+                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 30.6 ps at FF over 36,902
+                reaches 107 ps.                                                                             registers, insertion 397.3 ps at SS.
 R9    medium    Utilization without macros under-sizes the    Utilization counts cells, taps and macros     Utilization script on each routed partition:
-                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.1%, merge 52.0%, equal to the sign-
+                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.9%, merge 52.1%, equal to the sign-
                                                                                                             off figure.
 R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
-                arrives 32 ps early at FF.                    buffers and matched wire.                     9.9 ps at SS, 7.3 ps at TT and 5.8 ps at FF.
-R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, and
-                and feeding a partition over all its straps   its access enable, and each partition's drop  the top 1.95% on VDD and 2.25% on VSS with
-                hides the strap drop.                         is computed with the top's feed points.       its bumps 43.2 um apart, which misses the
-                                                                                                            top's 2.0% and is open. Every sum of the
-                                                                                                            top's drop and a partition's stays within 3%
-                                                                                                            (2.98% at the merge's VSS).
+                arrives 32 ps early at FF.                    buffers and matched wire.                     11.0 ps at SS, 10.2 ps at TT and 9.6 ps at
+                                                                                                            FF.
+R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, top
+                and feeding a partition over all its straps   its access enable, and each partition's drop  1.65% on VDD and 1.51% on VSS with its bumps
+                hides the strap drop.                         is computed with the top's feed points.       43.2 um apart and M8 and M9 straps every
+                                                                                                            10.8 um. The largest sum of the top's drop
+                                                                                                            and a partition's is 2.25%, at the merge.
 R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro column is split into two     Pin-side and fresh global-route script on
                 slots on the merge's east edge.               pairs with a gap for the buses.               the routed merge: pins on their sides, no
-                                                                                                            overflow. At the top one router marker
-                                                                                                            remains where a wire meets a merge M6 pin
-                                                                                                            under the abstract's obstruction, and is
-                                                                                                            open.
-R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.5%, merge
-                inputs reach 15% of its cell area.            latencies.                                    3.0%, top 6.4% of cell area.
+                                                                                                            overflow. At the top the merge abstract's
+                                                                                                            opening past each signal pin leaves two M6
+                                                                                                            spacing markers at the pin rec0_data[9] in
+                                                                                                            the merged layout, which are open.
+R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.16%, merge
+                inputs reach 15% of its cell area.            latencies.                                    0.22%, top 9.10% of cell area, after the
+                                                                                                            ports' rebudget moved hold repair from the
+                                                                                                            partitions to the top.
 ====  ========  ============================================  ============================================  ============================================
 
 Second review
@@ -88,10 +91,16 @@ S5    medium    The asynchronously asserted core reset gates  One ordinary regis
                 trc_ready and cap_tvalid at any moment in     synchronizer, and every port gate and         assertion that no transfer completes in
                 the cycle, inside the neighbours' setup       synchronous reset uses its output.            reset.
                 windows.
-S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 64.6 ps at SS in
+S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 58.2 ps at SS in
                 first synthesis, which widens the stack's     select, and the lane grows to 112.32 um.      sign-off; bench runs returns and cancel
                 top-of-stack select to 32 ways and halves                                                   pass.
                 each context's stack.
+S7    medium    The workload loses 8 slots in 1,000. A        A return's stack read starts in L4 from the   Workload run reads 1000 and fails below it.
+                return's first pop after a cancel waits a     pointer that it will find in L5, a push's     Bench runs returns, cancel and specfull
+                cycle for its refill, a slot with two atom    write waits in a one-entry register while     pass. The cases that no run reaches stand in
+                records and a commit or cancel takes two      the port is busy, and the window takes two    the pending list.
+                cycles, and a push's write holds the one      records with a commit or cancel in one
+                port of the stack SRAM ahead of a refill.     cycle.
 ====  ========  ============================================  ============================================  ============================================
 
 One further case did not hold. It assumed that the 530 ps trace input delay
@@ -99,11 +108,13 @@ counts from the clock port, so that about 430 ps of hold delay would be
 needed on every trace input. The port budgets count from the mean clock
 arrival at the registers, so the input hold margin is the skew between the
 input registers and that mean. The routed top meets hold at the fast corner
-with 7.2 ps to spare on its own and 9.3 ps in flat timing, trace inputs
+with 7.2 ps to spare on its own and 11.8 ps in flat timing, trace inputs
 included.
 
 Row S6 is a change of the architecture after the first synthesis, reviewed
-in the same way. The other changes that the specification makes to the plan
+in the same way. Row S7 is a change of the lane's pipeline that the workload
+run called for. Its failing case comes from that run, and it has had no
+review apart from its author's. The other changes that the specification makes to the plan
 (the rec_hold and rec_flush ports, the reset register after each
 synchronizer, address reconstruction in L5) are the fixes of rows S2, S5
 and R1.

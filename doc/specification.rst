@@ -428,23 +428,30 @@ routed layout.
 ============ ================== ============== ===================
 level        die (um)           utilization    routed
 ============ ================== ============== ===================
-lane         112.32 x 112.32    54%            54.5%
+lane         112.32 x 112.32    54%            53.9%
 merge        81.97 x 150.93     52%            52.1%
-top          328.32 x 250.56    not set        not applicable
+top          326.59 x 250.56    not set        not applicable
 ============ ================== ============== ===================
 
-The routed lane holds 6,749 um2 (1,625 um2 of it the four SRAMs), so 54%
-needs a core of 12,498 um2, 111.8 um square. On the grid the die is 112.32
-um square with a core of 111.24 um, which gives 54.5%. The merge's height is
+The routed lane holds 6,672 um2 (1,625 um2 of it the four SRAMs), so 54%
+needs a core of 12,356 um2, 111.2 um square. On the grid the die is 112.32
+um square with a core of 111.24 um, which gives 53.9%. The merge's height is
 set by two macro columns of four regfiles with a 15 um gap at mid-height,
 and its routed 6,316 um2 at 52% give a core 80.9 um wide, 1,498 sites, so
 the die is 81.97 um wide. The port budgets that flat timing gave the
 partitions took most of the merge's hold buffers away, which is why its
 outline is one grid step narrower than the first routed merge's.
 
+The top's outline follows from the partitions and the channel rule. The
+west channel is the widest that the x grid allows within 12 um, and the east
+channel the nearest to it on the grid that stays within 12 um, so the width
+is 112.32 + 10.37 + 81.97 + 9.61 + 112.32 = 326.59 um. The height is two
+lanes and the middle regions of at least 20 um, rounded up to the y grid
+(112.32 + 25.92 + 112.32 = 250.56 um), so the die holds 81,831 um2.
+
 The lanes sit in the four corners, the east pair mirrored (MY), with their
 macros along their outer edges and their pins on the edge that faces the
-centre column. The merge sits at the centre between x = 122.69 and 206.39
+centre column. The merge sits at the centre between x = 122.69 and 204.66
 um and y = 51.84 and 202.77 um. The two plain channels between the lanes and
 the merge are 10.37 and 9.61 um wide (at most 12 um). The middle regions
 between the south and north lanes are 25.92 um high and hold the trace input

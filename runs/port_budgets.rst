@@ -63,36 +63,40 @@ A hold miss of 5 ps on a scan input after routing also led the partitions' hold 
 Results
 -------
 
-Both partitions were rebuilt on the corrected budgets (at commit cb2b1ce with the hold margin and
-the merge outline of the later commits), and the top on their views.
+Both partitions were rebuilt on the corrected budgets, with the hold margin of 20 ps and the merge's
+narrower outline, and the top on their views.
+The top built on them (commit 58a0024) failed sign-off's slew check at 32 pins: the lanes' record
+outputs had been sized down to BUFx2 against their 5 fF load, so the top added 6,564 slew buffers,
+990 of them at the south end of the west channel, and the router detoured wires there to three
+times their length (``signoff_second.rst``).
+With every partition output sized for 15 fF and a hold margin of 20 ps at the top (commit 4a12ba5),
+the rebuilt hierarchy reads:
 
 =======================================  ======================  ======================
                                          half the period         rebudgeted
 =======================================  ======================  ======================
-lane setup SS / hold FF, own flow        +52.1 / +2.8 ps         +56.7 / +11.0 ps
-merge setup SS / hold FF, own flow       +68.3 / +9.1 ps         +116.7 / +19.3 ps
+lane setup SS / hold FF, own flow        +52.1 / +2.8 ps         +40.7 / +17.3 ps
+merge setup SS / hold FF, own flow       +68.3 / +9.1 ps         +55.0 / +19.8 ps
 hold buffers, lane                       0.47%                   0.15%
-hold buffers, merge                      2.99%                   0.53%
-hold buffers, top                        6.40%                   9.64%
-hold buffers, all levels                 334 um2, 1.31%          260 um2, 0.98%
-flat setup SS / hold FF, func            +52.1 / +9.3 ps         +49.4 / +10.5 ps
+hold buffers, merge                      2.99%                   0.22%
+hold buffers, top                        6.40%                   8.07%
+hold buffers, all levels                 334 um2, 1.31%          196 um2, 0.75%
+flat setup SS / hold FF, func            +52.1 / +9.3 ps         +40.7 / +12.7 ps
 =======================================  ======================  ======================
 
-The hold buffers moved from the partitions to the top, which now holds the outside minimums that
-the partitions' timing models ask for, and fewer are needed in all.
-The top's share is close to its limit of 10%.
+Fewer hold buffers are needed in all, and most of them have moved from the partitions to the top,
+which now holds the outside minimums that the partitions' timing models ask for.
 
-The same script on the rebuilt hierarchy shows where the top's side has moved since::
+The same script on the final hierarchy shows every group's outside delay within its -max budget.
+Five output groups take less outside delay at FF than their -min budget assumed, each covered by
+flat hold slack of at least 53 ps::
 
-    level     group           dir  out max  out min   in max   in min    setup     hold     -max   -min
-    tdu_lane  slot            in     745.6     44.0    212.7     -6.0    187.3     41.3      730     25
-    tdu_lane  config_in       in     805.4     84.9    160.4    -14.0    199.6     73.9      800     45
-    tdu_lane  reset           in     810.0    205.9    171.0      6.1    169.4    203.9      735     85
-    tdu_merge rec0            in     819.8    114.5    193.2    -17.3    201.2     92.8      755     65
+    level     group           dir  out max  out min   in max   in min    setup     hold
+    tdu_lane  slot_credit     out    346.3     45.2    356.5     85.7    443.6    125.1
+    tdu_lane  record          out    336.2     14.0    322.0     30.7    542.5     67.7
+    tdu_merge rec2_control    out    384.6     94.6    272.0     29.2    484.4    115.8
+    tdu_merge rec3_control    out    202.2     58.1    229.0     29.3    730.0     88.1
+    tdu_merge config_out      out    239.7     -3.7    346.6     31.5    575.4     53.4
 
-(The last two columns are the budgets in force.)
-Four input groups now take more outside delay than their budget (``rst_n`` by 75 ps, the merge's
-``rec0`` by 65 ps, the lane slot by 16 ps and the lane configuration by 5 ps), because the rebuilt
-top's routes and the partitions' shorter clock latencies moved the split.
-Every such path still meets flat timing with at least 169 ps of setup slack.
-The budgets were not rebudgeted a second time.
+Their -min budgets are 60, 35, 105, 70 and 0 ps.
+The budgets were not rebudgeted a second time, as the specification asks for one rebudget.

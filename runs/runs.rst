@@ -26,6 +26,24 @@ top, scratch view  routed           +114.5      0          +6.7        1 edge   
 top, routed views  routed           +128.2      0          +7.2        1 edge         14,358       1      328.3 x 250.6 um
 top, final views   routed           +128.2      0          +7.2        1 edge         14,358       1      328.3 x 250.6 um
 top, sign-off      sign-off         +115.5      0          +4.5        --             14,358       1      328.3 x 250.6 um
+lane, 1000 beats   GDS              -74.6       -586.5     -21.4       21 edges       29,481       0      54.8%
+lane, scan_en      GDS              0 (+46.5)   0          -5.0        346 edges      27,905       0      54.2%
+lane, margin 20    GDS              0 (+56.7)   0          +11.0       580 edges      28,548       0      54.5%
+lane, sign-off 2   sign-off         0 (+62.4)   0          +16.9       --             28,548       0      54.5%
+lane, 15 fF        GDS              0 (+40.7)   0          +17.3       439 edges      28,320       0      54.5%
+lane, sign-off 3   sign-off         0 (+52.9)   0          +16.1       --             28,320       0      54.5%
+lane, no pin swap  GDS              0 (+60.7)   0          +13.8       212 edges      27,880       0      53.9%
+lane, sign-off 4   sign-off         0 (+58.2)   0          +17.8       --             27,880       0      53.9%
+merge, rebudget    GDS              0 (+35.4)   0          +11.9       none           22,781       0      50.9%
+merge, 81.97 um    GDS              0 (+116.7)  0          +19.3       none           22,983       0      52.1%
+merge, sign-off 2  sign-off         0 (+131.5)  0          +17.9       --             22,983       0      52.1%
+merge, 15 fF       GDS              0 (+55.0)   0          +19.8       none           22,983       0      52.1%
+merge, sign-off 3  sign-off         0 (+68.0)   0          +17.7       --             22,983       0      52.1%
+top, rebudgeted    routed           +35.9       0          +10.5       4 edges        18,107       0      326.6 x 250.6 um
+top, sign-off 2    sign-off         +39.6       0          +9.9        --             18,107       --     326.6 x 250.6 um
+top, 15 fF         routed           +106.5      0          +6.0        6 edges        15,250       0      326.6 x 250.6 um
+top, final         routed           +80.5       0          +7.2        951 edges      16,161       0      326.6 x 250.6 um
+top, sign-off 3    sign-off         +73.7       0          +10.3       --             16,161       2      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -37,7 +55,11 @@ The top's later runs are recorded in ``top_placement_second.rst``, ``top_htree.r
 ``top_routed.rst``; the first routed top rests on partition views written in its scratch folder,
 the second on the partitions' own routed views.
 The top on the partitions' final views, with its grid kept inside the die and its sign-off run, is
-recorded in ``top_signoff.rst``.
+recorded in ``top_signoff.rst``, and its fixes in ``top_fixes.rst``.
+The rows from ``lane, 1000 beats`` on follow the lane's throughput change (``lane_throughput.rst``),
+the rebudgeted ports (``port_budgets.rst``) and the sign-off runs after the RTL freeze
+(``signoff_second.rst``); the lane's overflow there is that of the flow's own global route, which
+the detailed route clears.
 The partitions' routed rows give hold at the fast corner and the overflow at the end of the flow's
 own global route; the sign-off rows give the sign-off command's figures.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in
