@@ -428,14 +428,14 @@ routed layout.
 ============ ================== ============== ===================
 level        die (um)           utilization    routed
 ============ ================== ============== ===================
-lane         112.32 x 112.32    54%            53.9%
+lane         112.32 x 112.32    54%            54.3%
 merge        81.97 x 150.93     52%            52.1%
 top          326.59 x 250.56    not set        not applicable
 ============ ================== ============== ===================
 
-The routed lane holds 6,672 um2 (1,625 um2 of it the four SRAMs), so 54%
-needs a core of 12,356 um2, 111.2 um square. On the grid the die is 112.32
-um square with a core of 111.24 um, which gives 53.9%. The merge's height is
+The routed lane holds 6,721 um2 (1,625 um2 of it the four SRAMs), so 54%
+needs a core of 12,446 um2, 111.6 um square. On the grid the die is 112.32
+um square with a core of 111.24 um, which gives 54.3%. The merge's height is
 set by two macro columns of four regfiles with a 15 um gap at mid-height,
 and its routed 6,316 um2 at 52% give a core 80.9 um wide, 1,498 sites, so
 the die is 81.97 um wide. The port budgets that flat timing gave the

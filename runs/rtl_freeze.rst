@@ -15,12 +15,12 @@ on the routed layouts, and from the channel rule at the top (Finfoot-TDU specifi
 ==========  ===========  ============  ============  ==========================
 level       width (um)   height (um)   area (um2)    routed utilization
 ==========  ===========  ============  ============  ==========================
-tdu_lane    112.32       112.32        12,615.8      53.9%
+tdu_lane    112.32       112.32        12,615.8      54.3%
 tdu_merge   81.972       150.93        12,372.0      52.1%
 tdu_top     326.592      250.56        81,830.9      channels 10.37 and 9.61 um
 ==========  ===========  ============  ============  ==========================
 
-The utilization is that of the project's own check on the partitions signed off at commits 6005b8f (lane) and 4a12ba5 (merge).
+The utilization is that of the project's own check on the partitions signed off at commit 67d9438.
 The lane's outline is that of its first routed layout.
 The merge's is one grid step (1.728 um) narrower than its first routed layout, because the
 rebudgeted ports left it with fewer hold buffers (``port_budgets.rst``).

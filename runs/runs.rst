@@ -44,6 +44,12 @@ top, sign-off 2    sign-off         +39.6       0          +9.9        --       
 top, 15 fF         routed           +106.5      0          +6.0        6 edges        15,250       0      326.6 x 250.6 um
 top, final         routed           +80.5       0          +7.2        951 edges      16,161       0      326.6 x 250.6 um
 top, sign-off 3    sign-off         +73.7       0          +10.3       --             16,161       2      326.6 x 250.6 um
+lane, scan fix     GDS              0 (+52.9)   0          +17.4       208 edges      27,933       0      54.3%
+lane, sign-off 5   sign-off         0 (+49.5)   0          +17.6       --             27,933       0      54.3%
+merge, scan fix    GDS              0 (+81.4)   0          +19.8       none           22,949       0      52.1%
+merge, sign-off 4  sign-off         0 (+109.1)  0          +18.3       --             22,949       0      52.1%
+top, scan fix      routed           +108.1      0          +14.2       1,077 edges    16,444       0      326.6 x 250.6 um
+top, sign-off 4    sign-off         +103.1      0          +16.4       --             16,444       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.

@@ -3,48 +3,48 @@ tdu_lane,bench_cycles,8674
 tdu_lane,bench_lane_beats_per_kcycle,1000
 tdu_lane,bench_measure_end_ns,8864
 tdu_lane,bench_measure_start_ns,5780
-tdu_lane,cell_area_um2,4990.37
+tdu_lane,cell_area_um2,5039.53
 tdu_lane,core_area_um2,12374.3
 tdu_lane,die_area_um2,12615.8
 tdu_lane,excepted_endpoints,0
 tdu_lane,exceptions,2
-tdu_lane,hold_slack_ns,0.017827
+tdu_lane,hold_slack_ns,0.017613
 tdu_lane,period_ns,1.176
-tdu_lane,power_mw,14.3318
-tdu_lane,setup_slack_ns,0.058238
+tdu_lane,power_mw,14.3687
+tdu_lane,setup_slack_ns,0.049468
 tdu_lane,synth_cells,24171
 tdu_lane,timed_endpoints,29684
-tdu_lane,wire_length_um,361088
+tdu_lane,wire_length_um,368625
 tdu_merge,bench_cycles,8674
 tdu_merge,bench_lane_beats_per_kcycle,1000
 tdu_merge,bench_measure_end_ns,8864
 tdu_merge,bench_measure_start_ns,5780
-tdu_merge,cell_area_um2,4020.86
+tdu_merge,cell_area_um2,4021.92
 tdu_merge,core_area_um2,12121.7
 tdu_merge,die_area_um2,12372
 tdu_merge,excepted_endpoints,0
 tdu_merge,exceptions,2
-tdu_merge,hold_slack_ns,0.017746
+tdu_merge,hold_slack_ns,0.018261
 tdu_merge,period_ns,1.176
-tdu_merge,power_mw,27.9853
-tdu_merge,setup_slack_ns,0.067952
+tdu_merge,power_mw,27.9874
+tdu_merge,setup_slack_ns,0.109068
 tdu_merge,synth_cells,19372
 tdu_merge,timed_endpoints,27472
-tdu_merge,wire_length_um,283657
+tdu_merge,wire_length_um,282517
 tdu_top,bench_cycles,8674
 tdu_top,bench_lane_beats_per_kcycle,1000
 tdu_top,bench_measure_end_ns,8864
 tdu_top,bench_measure_start_ns,5780
-tdu_top,cell_area_um2,2000.45
+tdu_top,cell_area_um2,2049.23
 tdu_top,core_area_um2,81654.5
 tdu_top,die_area_um2,81830.9
 tdu_top,excepted_endpoints,340
 tdu_top,exceptions,8
-tdu_top,hold_slack_ns,0.010263
+tdu_top,hold_slack_ns,0.016394
 tdu_top,max_delays_ns,1.176
 tdu_top,period_ns,1.176
-tdu_top,power_mw,89.4598
-tdu_top,setup_slack_ns,0.073729
-tdu_top,synth_cells,6467
+tdu_top,power_mw,89.6364
+tdu_top,setup_slack_ns,0.103141
+tdu_top,synth_cells,6463
 tdu_top,timed_endpoints,11077
-tdu_top,wire_length_um,256484
+tdu_top,wire_length_um,256130

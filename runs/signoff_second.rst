@@ -4,12 +4,13 @@ Sign-off after the RTL freeze
 Every level was rebuilt on the frozen RTL (commit 3f6111d), the rebudgeted ports
 (``port_budgets.rst``) and the final bench, and signed off whole with ``--record``, one run at a
 time: the lane, then the merge, then the top.
-Three rounds were needed.
+Four rounds were needed.
 The first (commit c3aaeef, partitions built at 58a0024) signed off both partitions and failed at
 the top on slew.
 The second sized the partitions' outputs for 15 fF (commit 4a12ba5), which mended the top and broke
 the lane's equivalence.
-The third (commit 6005b8f) is the state of the repository.
+The third (commit 6005b8f) traced that fault to the scan reorder.
+The fourth (commit 67d9438, with the reorder corrected) is the state of the repository.
 
 First round
 -----------
@@ -157,3 +158,56 @@ power, workload at TT          89.5 mW
 
 The scan shift through every chain and the four-state reset run pass on the routed netlists of
 every level, and the channels are 10.37 and 9.61 um wide.
+
+Fourth round
+------------
+
+Both partitions were rebuilt with the corrected scan reorder (commit 67d9438), and the top on their
+views, and each level was signed off whole again::
+
+    SIGNOFF PASS tdu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tdu_merge: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL tdu_top (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ========================  ========================  ========================
+Figure                         lane                      merge                     top
+=============================  ========================  ========================  ========================
+setup slack, SS (sign-off)     +49.5 ps                  +109.1 ps                 +103.1 ps
+hold slack, FF (sign-off)      +17.6 ps                  +18.3 ps                  +16.4 ps
+flat setup SS / hold FF                                                            +52.9 / +14.2 ps
+insertion, skew at SS                                                              406.3 ps, 49.7 ps
+tap spread SS / TT / FF                                                            8.1 / 6.9 / 6.4 ps
+utilization                    54.3%                     52.1%                     channels 10.37, 9.61 um
+hold buffers                   0.17%                     0.31%                     10.58%
+SLVT cells                     1.5%                      1.9%                      3.8%
+static IR drop, worst rail     0.62%                     0.72%                     1.65%
+mutants caught, all            27 of 30 (90%)            26 of 30 (87%)            29 of 30 (97%)
+=============================  ========================  ========================  ========================
+
+The top fails on two items::
+
+    FAIL  drc          3 of 4 items passed, 2913 s
+            fail pending/rule/M6.S.2: nothing fails under the pending row tdu_top:drc:rule/M6.S.2: remove the row
+    FAIL  lvs          6 of 7 items passed, 1793 s
+            fail shorts: 1 shorts: net6450 to net6463
+
+The deck found no marker in its windows this time, and the row kept for the third round's two
+markers had to go; it is taken off the pending list.
+The short joins the top's wires to the merge pins ``rec0_data[67]`` and ``rec0_data[81]`` at the
+merge's west edge.
+The merge abstract opens each M6 strip that holds a signal pin over the strip's whole height and
+0.06 um past the pin, and such a strip can also hold the merge's own wire from a neighbouring pin,
+which the top's router then cannot see.
+Notches as high as the pins left three end-of-line markers in the top's detailed route in a trial,
+notches 0.025 um higher shut the access points of 266 pins, and the whole obstruction of the first
+runs left one marker.
+The opening has to follow the merge's real metal; this was not done in this session.
+LVS of the third round passed on the same abstract, so the short came with this round's routes.
+The top's hold buffers take 10.58% of its cell area, over the limit of 10%.
+Most stand at the trace inputs and the capture outputs in the middle regions, and with the
+partitions' rebudgeted minimums the top also holds their outside minimum delays.
+A hold margin of 15 ps in place of 20 at the top gave 10.34%, so the margin is not the cause; the
+share stays open in the pending list.
+The lane's fresh global route still leaves 271 gcell edges over their adjusted capacity, with a clean
+detailed route.
+The scan shift through every chain and the four-state reset run pass on the routed netlists.

@@ -10,14 +10,13 @@ and one hardened merge (`tdu_merge`), with 24 SRAM macros in all.
 ![The top level, routed](runs/tdu_top.png)
 
 The design is not signed off. Every level is routed to GDS on the frozen
-RTL and was signed off whole, one level at a time (`runs/signoff_second.rst`).
-The merge gives SIGNOFF PASS. The lane passes every check but its
-equivalence and RTL checks, which find 32 stack registers whose next states
-in the routed netlist differ from the synthesized one. Their cause, the
-re-stitch of the scan chains after the clock tree, is corrected in the flow,
-and the lane has not yet been signed off again with it. The top passes its
-timing, electrical, routing, IR and bench checks, and fails on the lane's
-verdict and on two M6 spacing markers where a top wire meets a merge pin.
+RTL and was signed off whole, one level at a time, at commit 67d9438
+(`runs/signoff_second.rst`). The lane and the merge give SIGNOFF PASS. The
+top passes its timing, electrical, routing, IR, bench, equivalence and
+levels checks, and fails on one short in LVS, where its wires meet two merge
+pins through an opening of the merge's abstract. Its run also reports a
+pending row for two earlier deck markers that this layout no longer has.
+The top's hold buffers take 10.58% of its cell area, over the limit of 10%.
 Each open item stands in `signoff/pending`. The lane's throughput is 1000
 slots per 1,000 cycles.
 
@@ -29,9 +28,9 @@ outlines are fixed with it.
 
 | level | die (um) | die area (um2) | contexts | synthesized cells | routed utilization |
 |---|---|---|---|---|---|
-| `tdu_lane` | 112.32 x 112.32 | 12,615.8 | 32 | 24,171 | 53.9% |
+| `tdu_lane` | 112.32 x 112.32 | 12,615.8 | 32 | 24,171 | 54.3% |
 | `tdu_merge` | 81.972 x 150.93 | 12,372.0 | | 19,355 | 52.1% |
-| `tdu_top` | 326.592 x 250.56 | 81,830.9 | | 6,470 of its own | channels 10.37 and 9.61 um |
+| `tdu_top` | 326.592 x 250.56 | 81,830.9 | | 6,467 of its own | channels 10.37 and 9.61 um |
 
 The number of contexts per lane (`NUM_CONTEXTS`) was raised from 16 to 32
 after the first synthesis, which gave 16,627 lane cells against the planned
@@ -41,29 +40,28 @@ after the first synthesis, which gave 16,627 lane cells against the planned
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 850 MHz, slack at least 0 | lane +58.2 ps, merge +68.0 ps, flat top +55.0 ps | partition sign-off, flat timing of the routed top |
-| hold at FF, both modes | at least 0 | lane +17.8 ps, merge +17.7 ps, flat top +11.8 ps | as above |
-| fabric clock and scan shift | 200 MHz, 100 MHz | met, flat +630.8 ps setup in shift | flat timing of the routed top |
-| lane utilization, routed | 54% | 53.9% | lane sign-off |
+| core clock, setup at SS (func) | 850 MHz, slack at least 0 | lane +49.5 ps, merge +109.1 ps, flat top +52.9 ps | partition sign-off, flat timing of the routed top |
+| hold at FF, both modes | at least 0 | lane +17.6 ps, merge +18.3 ps, flat top +14.2 ps | as above |
+| fabric clock and scan shift | 200 MHz, 100 MHz | met, flat +682.4 ps setup in shift | flat timing of the routed top |
+| lane utilization, routed | 54% | 54.3% | lane sign-off |
 | merge utilization, routed | 52% | 52.1% | merge sign-off |
 | top plain channels | at most 12 um | 10.37 and 9.61 um | channel script on the routed top |
-| clock insertion, root to any flop | at most 600 ps | 397.3 ps at SS, 235.6 ps at FF | flat timing of the routed top |
-| clock skew across the hierarchy | at most 100 ps | 43.1 ps at SS, 30.6 ps at FF | flat timing of the routed top |
-| H-tree tap arrivals | within 20 ps | 11.0 ps SS, 10.2 ps TT, 9.6 ps FF | tap report of the routed top |
-| hold buffers, share of cell area | under 10% | lane 0.16%, merge 0.22%, top 9.10% | own script on each routed level |
-| SLVT cells | at most 25% | lane 4.6%, merge 2.4%, top 4.6% | own script on each routed level |
-| static IR drop per rail | 3% in all (top 2%, partitions 1%) | lane 0.62%, merge 0.72%, top 1.65% VDD and 1.51% VSS; worst sum 2.25% | sign-off of each level, `make top-drop` |
+| clock insertion, root to any flop | at most 600 ps | 406.3 ps at SS, 239.8 ps at FF | flat timing of the routed top |
+| clock skew across the hierarchy | at most 100 ps | 49.7 ps at SS, 28.0 ps at FF | flat timing of the routed top |
+| H-tree tap arrivals | within 20 ps | 8.1 ps SS, 6.9 ps TT, 6.4 ps FF | tap report of the routed top |
+| hold buffers, share of cell area | under 10% | lane 0.17%, merge 0.31%, top 10.58% (open) | own script on each routed level |
+| SLVT cells | at most 25% | lane 1.5%, merge 1.9%, top 3.8% | own script on each routed level |
+| static IR drop per rail | 3% in all (top 2%, partitions 1%) | lane 0.62%, merge 0.72%, top 1.65% VDD and 1.52% VSS; worst sum 2.25% | sign-off of each level, `make top-drop` |
 | lane throughput (`lane_beats_per_kcycle`) | at least 1000 | 1000 | bench workload run |
 | return packet to window | at most 6 cycles | held by the lane's assertions in every bench run | bench |
 | trace pins to farthest lane | at most 4 cycles | held by the top's assertion in every bench run | bench |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.2% and 99.1%, merge 100% | coverage check at each level |
 | mutants caught | 85% and 70% | top 97% and 85%, lane 90% and 95%, merge 87% and 80% | sign-off mutants check at each level |
-| sign-off | SIGNOFF PASS at every level | merge PASS; lane FAIL on equivalence and RTL (32 registers); top FAIL on the lane's verdict and two M6 spacing markers at a merge pin | `signoff run`, `runs/signoff_second.rst` |
+| sign-off | SIGNOFF PASS at every level | lane PASS, merge PASS, top FAIL on one LVS short at two merge pins (and a stale pending row) | `signoff run`, `runs/signoff_second.rst` |
 
-The partition figures come from their whole sign-off runs at commit
-6005b8f (lane) and 4a12ba5 (merge), and the top's from its rebuild on those partitions' views and
-its whole sign-off run. The port budgets were rebudgeted once from flat
-timing (`runs/port_budgets.rst`).
+All figures come from the whole sign-off runs at commit 67d9438 and the
+project's own scripts on the same layouts. The port budgets were
+rebudgeted once from flat timing (`runs/port_budgets.rst`).
 
 Figures that rest on the SRAMs' typical-only timing and placeholder power
 are estimates.
