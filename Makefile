@@ -32,7 +32,7 @@ lane = tdu_lane
 merge = tdu_merge
 top = tdu_top
 
-.PHONY: all top early-merge early-top pictures routed-pictures runs-pictures
+.PHONY: all top early-merge early-top pictures routed-pictures runs-pictures plant-fault
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -150,8 +150,24 @@ check_layout = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.t
 	RUN_LOG_NAME_STEM=check_layout STAGE_ODB=$(CURDIR)/build/$(1)/$(2).odb CHECK_STAGE=$(3)
 
 check-%: build/$$($$*)/3_3_place_gp.def
-	$(foreach mode,$(CHECK_MODES),$(call check_constraints,$($*),3_3_place_gp,$(mode)) && ) true
-	$(call check_layout,$($*),3_3_place_gp,global)
+	$(MAKE) --no-print-directory recheck-$*
+
+# the same checks, and a single own check of a routed level, on the databases as they stand with
+# nothing rebuilt first; sign-off's planted faults run these on a damaged copy
+recheck-%:
+	failed=0; $(foreach mode,$(CHECK_MODES),$(call check_constraints,$($*),3_3_place_gp,$(mode)) || failed=1; ) \
+	$(call check_layout,$($*),3_3_place_gp,global) || failed=1; test $$failed = 0
+
+OWN_CHECK_STAGE = 6_final
+owncheck-one-%:
+	$(call own_check,$($*),$(OWN_CHECK),$(OWN_CHECK_STAGE))
+
+# a fault that tests/faults/damage.tcl plants in a database in place: only for sign-off's copies
+plant-fault:
+	mkdir -p build/faults
+	FAULT=$(FAULT) FAULT_PORT='$(FAULT_PORT)' STAGE_ODB=$(FAULT_ODB) $(LAYOUT_CMD) tests/faults/damage.tcl \
+	  > build/faults/$(FAULT).log 2>&1 || { cat build/faults/$(FAULT).log; exit 1; }
+	grep "^damage: $(FAULT) planted" build/faults/$(FAULT).log
 
 # the same layout checks on the detailed placement, where the rails must reach every cell
 placecheck-%: build/$$($$*)/3_place.def

@@ -35,29 +35,61 @@ Clocks
 
 ``core_clk`` (850 MHz) and ``hclk`` (200 MHz) are asynchronous to each
 other. ``core_clk`` enters on the south edge at the centre, where the block's
-own H-tree starts. The block's insertion delay from the ``core_clk`` pin to
-its registers was 395 ps at SS and 240 ps at FF in the first routed top, and
-the chip's clock tree must balance its other ``core_clk`` registers to that
-latency. Both port budgets count from the mean clock arrival at the block's
-registers, as the constraints state.
+own H-tree starts, so the chip's tree must deliver it there and balance its
+other ``core_clk`` registers to the block's insertion delay below. The port
+budgets of the block and of its partitions count from the mean clock arrival
+at the registers of the level concerned, as the constraints state. In scan
+shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held
+at 1.
 
-In scan shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode``
-are held at 1.
+The figures come from flat timing of the routed hierarchy (``make
+top-flat``) and from the tap report (``make top-taps``), both on the layouts
+of commit 67d9438. Insertion is the latest rising arrival at a register from
+the ``core_clk`` pin, and skew the spread of arrivals over all 36,902
+``core_clk`` registers of the hierarchy, both with the constraints' derates.
+The taps are the H-tree's ends: the four lane clock pins, the merge's clock
+pin, and the inputs of the buffers that feed the top's register groups and
+its two clock gates.
+
+=============================  ==========  ==========  ==========  ==========
+figure (commit 67d9438)        SS          TT          FF          limit
+=============================  ==========  ==========  ==========  ==========
+insertion, pin to register     406.3 ps    not timed   239.8 ps    600 ps
+skew across the hierarchy      49.7 ps     not timed   28.0 ps     100 ps
+H-tree tap spread              8.1 ps      6.9 ps      6.4 ps      20 ps
+=============================  ==========  ==========  ==========  ==========
 
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` may be asserted at any time and are
-synchronized inside. Each should stay low for at least two cycles of the
-slowest clock that it reaches (``core_rst_n`` reaches both, so 10 ns),
-which is what the testbench applies. The synchronizers' first stages reset
-asynchronously and catch shorter pulses, but none shorter has been
-simulated at the top. The core domain is in reset from the second
-``core_clk`` edge after ``core_rst_n`` falls at the latest. ``trc_ready``
-rises at the third ``core_clk`` edge after ``core_rst_n`` rises. The first
-AHB-Lite address phase that is served after either reset is the one sampled
-at the fourth ``hclk`` edge after the reset pin rises, and an AHB-Lite
-master released by the same ``hresetn`` must wait for it.
+``core_rst_n`` and ``hresetn`` may be asserted at any time, with no relation
+to either clock. Each passes through a two-stage synchronizer whose stages
+reset asynchronously, and ``core_rst_n`` also reaches the ``hclk`` domain
+through a third one. Each pin should stay low for at least two cycles of the
+slowest clock that it reaches, which is 10 ns for both, and this is what the
+testbench applies. The synchronizers catch shorter pulses, but none shorter
+has been simulated at the top. With ``test_mode`` high the synchronizers are
+bypassed, and the tester must hold both pins high while it shifts.
+
+================  ================================================  ===============================================
+reset             what it does alone                                first transfer after it
+================  ================================================  ===============================================
+``core_rst_n``    The core domain is in reset from the second       ``trc_ready`` rises at the third ``core_clk``
+                  ``core_clk`` edge after the pin falls at the      edge after the pin rises, and a beat offered
+                  latest. ``trc_ready`` and ``cap_tvalid`` are      then is accepted. The first AHB-Lite access
+                  low from that edge, and a capture beat that was   served is the one sampled at the fourth
+                  offered is dropped. Registers, counters and       ``hclk`` edge after the pin rises.
+                  interrupt status return to their reset values,
+                  the vector table's contents are kept, and every
+                  lane needs a sync packet before it decodes
+                  again. AHB-Lite accesses are answered with ERROR
+                  and change nothing.
+``hresetn``       The AHB-Lite interface is in reset.               The first address phase served is the one
+                  ``hreadyout`` is high, and ``hresp`` and ``irq``  sampled at the fourth ``hclk`` edge after the
+                  are low. The trace path keeps decoding with its   pin rises, and a master released by the same
+                  configuration, and the core registers keep        ``hresetn`` must wait for it.
+                  their contents.
+================  ================================================  ===============================================
 
 Trace input
 -----------
@@ -66,40 +98,181 @@ The receive PHY's elastic buffer must present a beat only with
 ``trc_valid`` and hold it until ``trc_ready``, which is a register output.
 A stream with nothing to send fills its slot with pad bytes, which cost no
 decode cycle. A lane sustains one slot per cycle under the conditions of
-the specification (Throughput). After a core reset every lane is unaligned
-and needs a sync packet in its stream.
+the specification (Throughput).
 
 Capture output
 --------------
 
 The capture memory controller sees an AXI4-Stream master with 256-bit
 beats, ``cap_tlast`` on every beat, and ``cap_tkeep`` packed from slot 0.
-``cap_tvalid`` falls at the edge at which the core domain enters reset, and
-a beat that was offered then is dropped.
+
+Timing at the pins
+------------------
+
+The block's constraints give every port a delay outside the block, counted
+from the mean clock arrival at the block's registers of the port's clock.
+For an input, the maximum is the latest arrival after that edge that the
+block accepts, and the minimum the earliest change. For an output, the
+maximum is the time that the chip's path to its capturing register may take,
+setup included, and the minimum is the hold that this path needs. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` in
+the constraints and every output drives 5 fF, so a longer wire or a weaker
+driver on the chip needs a buffer next to the pin. In shift both clocks have
+a period of 10 ns, and every port keeps 2,000 ps outside. Both resets are
+held at 1 by case analysis in shift.
+
+==============================================  =========  =========  =========  =========  =========
+ports                                           dir        clock      func max   shift max  min
+==============================================  =========  =========  =========  =========  =========
+``trc_valid``, ``trc_data``                     in         core_clk   530 ps     2000 ps    0
+``trc_ready``                                   out        core_clk   530 ps     2000 ps    0
+``cap_tvalid``, ``cap_tdata``, ``cap_tkeep``,   out        core_clk   590 ps     2000 ps    0
+``cap_tlast``
+``cap_tready``                                  in         core_clk   590 ps     2000 ps    0
+AHB-Lite inputs                                 in         hclk       2000 ps    2000 ps    0
+``hreadyout``, ``hrdata``, ``hresp``, ``irq``   out        hclk       2000 ps    2000 ps    0
+``core_rst_n``, ``scan_en``, ``test_mode``,     in         core_clk   530 ps     2000 ps    0
+``scan_in[7:0]``
+``hresetn``, ``scan_in[8]``                     in         hclk       530 ps     2000 ps    0
+``scan_out[7:0]``                               out        core_clk   530 ps     2000 ps    0
+``scan_out[8]``                                 out        hclk       530 ps     2000 ps    0
+==============================================  =========  =========  =========  =========  =========
+
+Partition budgets
+-----------------
+
+Each partition is timed alone against port budgets that
+``constraints/tdu_lane.sdc`` and ``constraints/tdu_merge.sdc`` carry, one
+``set_input_delay`` or ``set_output_delay`` pair for each port group, with
+the mode's figure chosen by the ``port_budget`` procedure. The
+``[[timing.port]]`` entries of ``signoff/tdu_lane.toml`` and
+``signoff/tdu_merge.toml`` repeat the same figures, so that sign-off holds
+each partition to them. As first written (commit 72e21ac), every port of
+both partitions had half the period on each side in both modes, since every
+partition port is registered: 588 ps maximum and 0 minimum in func, 5,000 ps
+and 0 in shift.
+
+The budgets were then rebudgeted once from flat timing of the routed
+hierarchy (``make top-budgets``, on the top and partitions of commit
+38a70d0, adopted at commit 192e357), as the run record "Partition port
+budgets from flat timing" derives them. Each maximum keeps the measured
+worst outside delay at SS and a share of the path's slack, and each minimum
+is the least outside delay at FF less 20 ps for the tap spread, never below
+0. Two groups were then corrected (commit cb2b1ce): ``scan_en`` and
+``test_mode``, which are held by case analysis in each mode, so that flat
+timing gives them no split, keep half the period, and every minimum now
+holds in shift as in func, because the outside path is the same wire in both
+modes. Shift keeps half its period for every maximum. The figures below are
+in ps, and the minimum is the same in both modes.
+
+=================================================  ====  =========  =========  =========  =======================
+lane port group                                    dir   func max   shift max  min        source
+=================================================  ====  =========  =========  =========  =======================
+``slot_valid``, ``slot_data``                      in    730        5000       25         flat timing
+``slot_credit``                                    out   675        5000       60         flat timing
+``rec_valid``, ``rec_data``, ``rec_hold``          out   700        5000       35         flat timing
+``rec_credit``, ``rec_flush``                      in    785        5000       75         flat timing
+``cfg_req``, ``cfg_we``, ``cfg_addr``,             in    800        5000       45         flat timing
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                         out   610        5000       0          flat timing
+``rst_n``                                          in    735        5000       85         flat timing
+``scan_in``                                        in    910        5000       5          flat timing
+``scan_out``                                       out   675        5000       0          flat timing
+``scan_en``, ``test_mode``                         in    588        5000       0          half the period
+=================================================  ====  =========  =========  =========  =======================
+
+=================================================  ====  =========  =========  =========  =======================
+merge port group                                   dir   func max   shift max  min        source
+=================================================  ====  =========  =========  =========  =======================
+``rec0_valid``, ``rec0_data``, ``rec0_hold``       in    755        5000       65         flat timing
+``rec0_credit``, ``rec0_flush``                    out   690        5000       70         flat timing
+``rec1_valid``, ``rec1_data``, ``rec1_hold``       in    720        5000       60         flat timing
+``rec1_credit``, ``rec1_flush``                    out   620        5000       55         flat timing
+``rec2_valid``, ``rec2_data``, ``rec2_hold``       in    770        5000       60         flat timing
+``rec2_credit``, ``rec2_flush``                    out   710        5000       105        flat timing
+``rec3_valid``, ``rec3_data``, ``rec3_hold``       in    720        5000       65         flat timing
+``rec3_credit``, ``rec3_flush``                    out   670        5000       70         flat timing
+``m_axis_tvalid``, ``m_axis_tdata``,               out   630        5000       0          flat timing
+``m_axis_tkeep``, ``m_axis_tlast``
+``m_axis_tready``                                  in    560        5000       115        flat timing
+``cfg_req``, ``cfg_we``, ``cfg_addr``,             in    755        5000       65         flat timing
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``, ``evt_error``,         out   550        5000       0          flat timing
+``evt_spec``, ``evt_release``, ``evt_flush``
+``rst_n``                                          in    615        5000       95         flat timing
+``scan_in``                                        in    825        5000       150        flat timing
+``scan_out``                                       out   580        5000       60         flat timing
+``scan_en``, ``test_mode``                         in    588        5000       0          half the period
+=================================================  ====  =========  =========  =========  =======================
+
+The budgets were not rebudgeted a second time. Where a partition output
+sees less outside delay at FF than its minimum assumes, the path is left to
+flat hold timing of the whole hierarchy, which passes at commit 67d9438 with
+the worst hold slack of 14.2 ps at FF. Every partition output is
+sized for a 15 fF load, the top wire across a channel, and every input is
+driven by a ``BUFx4_ASAP7_75t_R`` in the partition constraints.
 
 Power
 -----
 
-The block's own grid ends in straps on M8 and M9, which the chip's grid
-must reach. The static IR drop limit of 3% per rail is shared out as 2% for
-the top and 1% for each partition. The partitions measured 0.62% (lane) and
-0.72% (merge) with sources at the top's via stacks, and 2 mW added for each
-SRAM macro.
+The block's grid ends in straps on M8 and M9, 1.6 um wide, each rail's
+straps 10.8 um apart on both layers. The chip's bumps must land on them.
+The configuration that sign-off uses feeds each rail from 35 bumps on a
+43.2 um grid, on crossings of that rail's own straps, with the two rails
+staggered like a chess board, which leaves 26 to 31 um between neighbouring
+VDD and VSS pad centres for 16 um pads. The bump positions are listed in the
+power section of ``signoff/tdu_top.toml``.
+
+The specification's limit of 3% static drop per rail is shared out between
+the levels, because their drops add: 2% for the top and 1% for each
+partition. The sum is taken at each partition's nodes in the top's analysis
+plus that partition's own worst drop (``make top-drop``). All figures rest
+on the power of the testbench's workload at TT, 89.6 mW for the whole block,
+with 2 mW added for each SRAM macro.
+
+==============================  ==========  ==========  ==========
+static drop (commit 67d9438)    VDD         VSS         limit
+==============================  ==========  ==========  ==========
+top alone                       1.65%       1.52%       2%
+lane alone                      0.59%       0.62%       1%
+merge alone                     0.60%       0.72%       1%
+top and lane                    2.19%       1.93%       3%
+top and merge                   2.25%       2.24%       3%
+==============================  ==========  ==========  ==========
 
 Test
 ----
 
 There are nine scan chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Chains 0
-to 7 hold ``core_clk`` registers only and chain 8 the ``hclk`` registers, so
-no chain needs a lockup latch. ASAP7's scan flip-flop has only an inverted
-output, so a chain may invert its data. Chain lengths are written by the
-project's scan-shift script, which shifts a pattern through every chain of
-the routed netlists.
+to 7 run through the top's ``core_clk`` registers and then a lane's chain,
+and chains 0 and 1 continue through the merge's two chains. Chain 8 holds the
+``hclk`` registers alone, so no chain mixes clocks or needs a lockup latch.
+ASAP7's scan flip-flop has only an inverted output, so a chain may invert
+its data. Shift runs at 100 MHz on both clocks with ``scan_en`` and
+``test_mode`` high. The lengths are those that the scan-shift simulation
+traced and shifted through the routed netlists of commit 67d9438
+(``make scan-shift-top``).
 
-=============== =====================================================
-chains          contents
-=============== =====================================================
-0 and 1         the top's ``core_clk`` registers, lane 0, the merge
-2 to 7          the top's ``core_clk`` registers, lane 1 to 3
-8               the top's ``hclk`` registers
-=============== =====================================================
+=======  ==========  =========================================  ==========  ==========
+chain    clock       registers in order                         length      inverts
+=======  ==========  =========================================  ==========  ==========
+0        core_clk    250 of the top, lane 0 chain 0, merge      6,987       yes
+                     chain 0
+1        core_clk    251 of the top, lane 0 chain 1, merge      6,989       yes
+                     chain 1
+2, 4, 6  core_clk    251 of the top, chain 0 of lanes 1 to 3    3,820       no
+3, 5, 7  core_clk    251 of the top, chain 1 of lanes 1 to 3    3,821       yes
+8        hclk        the top's 98 ``hclk`` registers            98          no
+=======  ==========  =========================================  ==========  ==========
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only, which the constraints
+derate by 10% either way at every corner, and a placeholder power of 2 mW
+each. Every figure that rests on them is an estimate: the power and every
+static drop above, the setup and hold slack of paths that start or end at
+an SRAM pin, and the partitions' timing views, whose arcs include such
+paths. The clock figures, the pin timing and the port budgets rest on the
+standard cells alone, apart from the views' clock tree delays that the
+tap report reads.

@@ -478,6 +478,21 @@ mid-height of its west edge, hangs on the west level-1 buffer, so root,
 trunk and split are shared by every partition. The taps are balanced with
 the tree's own buffers and matched wire at the typical corner.
 
+A tap is the end of a level-2 branch: a partition's clock pin, the input of
+the buffer from which the tree builder grows the local tree of one group of
+the top's registers, or a clock gate of the top, which is moved to the end
+of a branch of its own and followed by a buffer of the same kind. Root,
+level-1 and level-2 buffers are ``BUFx12f`` (LVT). The tree's nets are routed
+on M6 and M7 at twice the width and spacing, and the level-2 branches are
+laid out at matched length, the merge's branch running down the west channel
+and back up to its pin. Balancing steps a level-2 buffer down to ``BUFx10``
+or ``BUFx8`` one size at a time, and keeps a step only where the tap spread
+at TT shrinks. The top's register groups are then padded with clock buffers
+after their taps to the middle of the partitions' register arrivals. The
+tap report gives every tap's arrival and the spread at SS, TT and FF on the
+routed top with extracted wires, and fails a corner whose spread exceeds
+20 ps.
+
 Inside each partition the SRAM clock pins hang on an early branch that
 reaches them 30 to 70 ps before the registers, which saves hold buffers on
 the SRAM inputs. The partitions' own trees have a mean latency of 217 ps

@@ -62,3 +62,52 @@ With ``u_merge`` moved 3 um east in a copy of the routed top it failed::
 
 On the routed lane, which holds no partition, it failed with ``CHECK FAIL channels: 0 hardened
 partitions placed, so there is no channel``.
+
+Faults replayed by sign-off
+---------------------------
+
+Each damage above that an own check caught is now a ``[[fault]]`` of the level's sign-off
+configuration, planted only at a release, so that ``signoff run --release`` shows again that the
+check can fail.
+The fault's build damages signoff's throw-away copy of the project: ``sed`` on the copy's
+constraints, or ``make plant-fault``, which runs ``tests/faults/damage.tcl`` on a built database
+in place.
+Its command then runs the check on the databases as they stand (``make recheck-lane``, or ``make
+owncheck-one-LEVEL OWN_CHECK=NAME``), with nothing rebuilt, and passes on a clean copy.
+
+=============  ===========================  ===============================================  ==================================
+level          fault                        damage                                           check output looked for
+=============  ===========================  ===============================================  ==================================
+lane           port_misspelt_in_sdc         ``rec_credit`` misspelt in the SDC               ``port 'rec_credt' not found``
+lane           output_delay_removed         ``rec_hold`` taken off its output delays         ``1 output port missing``
+                                                                                             ``set_output_delay``
+lane           stack_on_vector_table        return stack moved 5 um onto the vector table    ``... overlap``
+lane           vector_table_turned          vector table turned to R0                        ``faces its pins to the left``
+                                                                                             ``edge of the core``
+lane           flop_supply_open             ``VDD`` of one flop disconnected                 ``/VDD is not on a POWER net``
+lane           scan_input_open              ``SI`` of one flop disconnected                  ``ends at '', not scan_out``
+lane           record_pin_on_west_edge      ``rec_data[5]`` moved to the west edge           ``port rec_data[5] on the left``
+                                                                                             ``edge, not right``
+lane           cells_added_to_routed_lane   600 ``BUFx24`` cells added to the routed lane    ``CHECK FAIL utilization``
+merge          hold_buffers_added           9,000 hold buffers added                         ``CHECK FAIL hold share``
+merge          every_rvt_cell_slvt          every RVT cell made SLVT                         ``CHECK FAIL slvt share``
+merge          record_pin_on_west_edge      ``rec2_data[5]`` moved to the west edge          ``port rec2_data[5] on the``
+                                                                                             ``left edge, not right``
+top            merge_moved_east             ``u_merge`` moved 3 um east                      ``CHECK FAIL channels``
+=============  ===========================  ===============================================  ==================================
+
+All twelve were run through ``signoff run --only faults`` from trial configurations in the build
+folder, which include the level's configuration and repeat its faults without the release flag,
+on copies of the lane, merge and top databases of the fourth sign-off round (commit 67d9438).
+Every one was caught, and each command passed on the clean copy::
+
+    PASS  faults       8 of 8 items passed, 38 s
+    PASS  faults       3 of 3 items passed, 7 s
+    PASS  faults       1 of 1 items passed, 5 s
+
+The level's own configuration was not run with ``--release``, since a release runs every check.
+The build folder of that trial was under the 3 GB above which signoff copies only the files that a
+run or a fault's ``needs`` names, so those lists were not put to the test.
+No fault was planted for the M4 to M5 vias of the first table, whose ``PSM-0069`` the stack fault
+also brings about, nor for the tap report, flat timing, the drop across levels, the scan shift or
+the four-state reset run.

@@ -211,3 +211,14 @@ share stays open in the pending list.
 The lane's fresh global route still leaves 271 gcell edges over their adjusted capacity, with a clean
 detailed route.
 The scan shift through every chain and the four-state reset run pass on the routed netlists.
+
+The top alone drops 1.65% on VDD and 1.52% on VSS.
+The script of ``make top-drop``, run afterwards on the sign-off folders of this round, adds the top's
+drop at each partition's nodes to that partition's own::
+
+    rail   instances    top mV   own mV   sum %
+    VDD    u_lane*       11.20     4.15    2.19
+    VDD    u_merge       11.53     4.21    2.25
+    VSS    u_lane*        9.18     4.32    1.93
+    VSS    u_merge       10.61     5.07    2.24
+    PASS drop across levels, limit 3.0% of 0.70 V

@@ -97,3 +97,39 @@ Not checked
 
 The 40 ps lead of the SRAM clock pins is the plan's figure, not one read from the partitions.
 The tap report and the aim rest on the partitions' views as they stand, and change with them.
+
+Tap report at commit 67d9438
+----------------------------
+
+The tap report was run again, as ``make top-taps`` runs it, on a copy of the routed top of the
+fourth sign-off round (commit 67d9438, partitions' views of that round), and gave the same file as
+the build's own run.
+Every tap is listed: the four lane clock pins, the merge's, the taps of the six register groups and
+the two capture clock gates on the east branch::
+
+    corner SS, 6_final.odb, extracted wires (6_final.spef), rising core_clk, derates off
+    tdu_lane tree delay in its view: 143.5 to 230.8 ps
+    tdu_merge tree delay in its view: 127.3 to 226.4 ps
+      tap          pin                                  arrival ps
+      east         htree_tap_east/A                          148.8
+      east_2       htree_tap_east_2/A                        148.6
+      east_gates   u_capture_out.u_skid_gate.u_icg/CLK       149.9
+      east_gates.2 u_capture_out.u_out_gate.u_icg/CLK        149.8
+      lane0        u_lane0/core_clk                          156.7
+      lane1        u_lane1/core_clk                          155.2
+      lane2        u_lane2/core_clk                          156.3
+      lane3        u_lane3/core_clk                          154.6
+      merge        u_merge/core_clk                          151.4
+      north_west   htree_tap_north_west/A                    155.9
+      south_east   htree_tap_south_east/A                    156.4
+      south_west   htree_tap_south_west/A                    151.4
+      west         htree_tap_west/A                          153.6
+    PASS taps SS: spread 8.1 ps, limit 20.0 ps
+    PASS taps TT: spread 6.9 ps, limit 20.0 ps
+    PASS taps FF: spread 6.4 ps, limit 20.0 ps
+
+At TT the taps lie between 112.2 and 119.1 ps, and at FF between 92.7 and 99.1 ps, with lane 0
+latest at every corner and the east group earliest.
+The report lists the taps that it finds on the H-tree's branch nets, so a partition whose branch
+was missing would drop out of the list without failing the spread; that was checked by reading
+the list, not by the script.

@@ -151,3 +151,69 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 [power]
 workload = "test=workload"
+
+# planted faults, at a release only: each build damages the copy's constraints or a built database
+# of the lane, and the project's own placement or routed checks must then fail on it
+[[fault]]
+name = "port_misspelt_in_sdc"
+build = "grep -q '{rec_credit rec_flush}' constraints/tdu_lane.sdc && sed -i 's/{rec_credit rec_flush}/{rec_credt rec_flush}/' constraints/tdu_lane.sdc"
+command = "make --no-print-directory recheck-lane"
+says = "port 'rec_credt' not found"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "output_delay_removed"
+build = "grep -q 'rec_data\\[\\*\\] rec_hold}\\]$' constraints/tdu_lane.sdc && sed -i '/^set_output_delay/s/ rec_hold}\\]$/}]/' constraints/tdu_lane.sdc"
+command = "make --no-print-directory recheck-lane"
+says = "1 output port missing set_output_delay"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "stack_on_vector_table"
+build = "make --no-print-directory plant-fault FAULT=macro_overlap FAULT_ODB=build/tdu_lane/3_3_place_gp.odb"
+command = "make --no-print-directory recheck-lane"
+says = "u_record.u_stack.u_sram.u_macro and u_vector_table.u_sram.u_macro overlap"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "vector_table_turned"
+build = "make --no-print-directory plant-fault FAULT=macro_facing_edge FAULT_ODB=build/tdu_lane/3_3_place_gp.odb"
+command = "make --no-print-directory recheck-lane"
+says = "faces its pins to the left edge of the core"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "flop_supply_open"
+build = "make --no-print-directory plant-fault FAULT=cell_supply FAULT_ODB=build/tdu_lane/3_3_place_gp.odb"
+command = "make --no-print-directory recheck-lane"
+says = "/VDD is not on a POWER net"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "scan_input_open"
+build = "make --no-print-directory plant-fault FAULT=broken_chain FAULT_ODB=build/tdu_lane/3_3_place_gp.odb"
+command = "make --no-print-directory recheck-lane"
+says = "ends at '', not scan_out"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "record_pin_on_west_edge"
+build = "make --no-print-directory plant-fault FAULT=port_west FAULT_PORT='rec_data[5]' FAULT_ODB=build/tdu_lane/3_3_place_gp.odb"
+command = "make --no-print-directory recheck-lane"
+says = "port rec_data[5] on the left edge, not right"
+needs = ["build/tdu_lane/3_3_place_gp.odb"]
+release = true
+
+[[fault]]
+name = "cells_added_to_routed_lane"
+build = "make --no-print-directory plant-fault FAULT=more_cells FAULT_ODB=build/tdu_lane/6_final.odb"
+command = "make --no-print-directory owncheck-one-lane OWN_CHECK=utilization"
+says = "CHECK FAIL utilization"
+needs = ["build/tdu_lane/6_final.odb"]
+release = true

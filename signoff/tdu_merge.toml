@@ -226,3 +226,29 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 [power]
 workload = "test=workload"
+
+# planted faults, at a release only: each build damages a built database of the merge in the copy,
+# and one of the project's own routed checks must then fail on it
+[[fault]]
+name = "hold_buffers_added"
+build = "make --no-print-directory plant-fault FAULT=hold_buffers FAULT_ODB=build/tdu_merge/6_final.odb"
+command = "make --no-print-directory owncheck-one-merge OWN_CHECK=hold_share"
+says = "CHECK FAIL hold share"
+needs = ["build/tdu_merge/6_final.odb"]
+release = true
+
+[[fault]]
+name = "every_rvt_cell_slvt"
+build = "make --no-print-directory plant-fault FAULT=all_slvt FAULT_ODB=build/tdu_merge/6_final.odb"
+command = "make --no-print-directory owncheck-one-merge OWN_CHECK=slvt_share"
+says = "CHECK FAIL slvt share"
+needs = ["build/tdu_merge/6_final.odb"]
+release = true
+
+[[fault]]
+name = "record_pin_on_west_edge"
+build = "make --no-print-directory plant-fault FAULT=port_west FAULT_PORT='rec2_data[5]' FAULT_ODB=build/tdu_merge/5_1_grt.odb"
+command = "make --no-print-directory owncheck-one-merge OWN_CHECK=pins_overflow OWN_CHECK_STAGE=5_1_grt"
+says = "port rec2_data[5] on the left edge, not right"
+needs = ["build/tdu_merge/5_1_grt.odb"]
+release = true

@@ -169,3 +169,13 @@ sources.VSS = [
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the AHB-Lite slave ignores burst and protection, and treats NONSEQ and SEQ alike, so htrans[1] alone marks a transfer"
+
+# planted fault, at a release only: the merge moved 3 um east in the copy's routed top, which
+# widens the west plain channel past 12 um
+[[fault]]
+name = "merge_moved_east"
+build = "make --no-print-directory plant-fault FAULT=merge_east FAULT_ODB=build/tdu_top/6_final.odb"
+command = "make --no-print-directory owncheck-one-top OWN_CHECK=channels"
+says = "CHECK FAIL channels"
+needs = ["build/tdu_top/6_final.odb"]
+release = true
