@@ -226,3 +226,4 @@ build/pictures/%.png: build/%/3_place.def scripts/picture.tcl
 	openroad -no_init -no_splash -exit scripts/picture.tcl > $(@D)/$*.log 2>&1
 
 include flow/tdu_top/top.mk
+include flow/handoff.mk

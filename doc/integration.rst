@@ -9,26 +9,83 @@ description, and the function in the Finfoot-TDU specification.
 Views
 -----
 
-``make`` builds every level from the repository and the installed tools.
-The hand-off views of each level are written into its build folder.
+``make handoff`` writes the views of every level into ``build/handoff/<level>/`` once ``make signoff``
+has run. They come from the routed database (``6_final``) and from the parasitics that sign-off
+extracted, and the target stops where a level has no such extraction. The views of ``tdu_lane`` and
+``tdu_merge`` are the ones that the top was built on. The top is placed in the chip as a block, so
+it has its own abstract and timing models as well.
 
-============================ ============================================
-view                         source
-============================ ============================================
-GDS                          ``build/<level>/6_final.gds``, the top merged
-                             with its partitions
-LEF abstract                 ``build/<level>/views/<level>.lef``
-Liberty, SS, TT and FF       ``build/<level>/views/<level>_slow.lib`` and
-                             the others, one timing session a corner
-gate-level netlist           ``build/<level>/6_final.v``
-parasitics                   ``build/<level>/6_final.spef``
-constraints                  ``constraints/<level>.sdc``, both modes
-============================ ============================================
+=============================== ===================================================================
+file                            contents
+=============================== ===================================================================
+``<level>.gds``                 The layout. The top's contains both partitions' layouts, and it is
+                                copied only after each partition cell in it has been compared with
+                                the partition's own GDS (bounding box, instances and shapes).
+``<level>.lef``                 The abstract. A partition blocks M1 to M6 except the top's third of
+                                the M6 tracks. The top blocks every layer up to M9, with its signal
+                                pins on M4 to M6 and its supply pins on M1, M2, M6, M8 and M9.
+``<level>_ss.lib``, ``_tt``,    The timing model at SS, TT and FF, each written in a session of its
+``_ff``                         own in the functional mode.
+``<level>.v``                   The gate-level netlist. The top instantiates the partitions as cells.
+``<level>_ss.spef``, ``_tt``,   Sign-off's extraction. It is made once with one set of rules, so the
+``_ff``                         three files are the same.
+``<level>_func.sdc``,           The level's constraints resolved in each mode. Each port budget
+``_shift.sdc``                  refers to the register nearest the mean clock arrival.
+=============================== ===================================================================
 
-The Liberty views are written from constraints without a driving cell,
-because a timing model would otherwise count the driver into every arc.
-Every figure that rests on the SRAMs' typical-only timing views, or on their
-placeholder power, is an estimate.
+The timing models are extracted from each level's boundary paths, as described in *Timing paths in
+Liberty models with OpenROAD* (section "Sample analysis of a small design"), without the internal
+paths that its ``-paths`` option would add. They are written from constraints without a driving
+cell, because the model would otherwise count the driver into every arc. Every model written from
+the databases of commit 67d9438 was read back, and each carries these arcs:
+
+- setup and hold to the capturing clock on every input that reaches a register (``core_rst_n`` at
+  the top has both, to ``core_clk`` and to ``hclk``)
+- clock to output on every registered output, given twice (the group with an ``sdf_cond`` holds the
+  early times, the other the late ones)
+- the clock's latency on each clock pin as minimum and maximum clock tree paths, with its minimum
+  period and minimum pulse width
+- pin capacitance, maximum transition and maximum capacitance
+
+The models carry no register-to-register path inside the level, and no combinational arc, because
+no port reaches another without a register. ``scan_en`` and ``test_mode`` have no arc, since the
+models are written in the functional mode with both held at 0, so shift timing at the chip must use
+the netlists. Inputs that no logic reads have no arc either. These are ``cfg_addr[1:0]`` of the
+lane, ``cfg_wdata[31:1]`` and bit 122 of each record input of the merge, and ``hburst``, ``hprot``
+and ``htrans[0]`` of the top. The merge's ``m_axis_tlast`` is a constant and has no arc, so the top's
+constraints hold it at 1. The top's clock-crossing exceptions (the 1,176 ps maximum delay between
+``hclk`` and ``core_clk`` and the waived hold) are not carried, so the arcs from ``core_rst_n`` to
+``hclk`` must be treated at the chip as that crossing.
+
+================ ========= ================== ==================
+level            clock     latency at SS (ps) latency at FF (ps)
+================ ========= ================== ==================
+``tdu_lane``     core_clk  136 to 223         80 to 126
+``tdu_merge``    core_clk  121 to 220         72 to 130
+``tdu_top``      core_clk  251 to 365         158 to 219
+``tdu_top``      hclk      65 to 71           38 to 42
+================ ========= ================== ==================
+
+The latencies are the models' minimum and maximum clock tree paths at the smallest input
+transition, from the databases of commit 67d9438. Every figure that rests on the SRAMs'
+typical-only timing views, or on their placeholder power, is an estimate.
+
+The partition models stand in for the partitions in the top's own timing (``make top-timing``).
+Against flat timing of the routed hierarchy at commit 67d9438, the worst slack of every port group
+agreed within 6.6 ps at SS and FF. The models read more optimistic than flat timing in six groups:
+
+- Lane slots read up to 0.5 ps more hold slack (worst on ``slot_credit`` at SS).
+- Lane records read up to 0.9 ps more hold slack (worst on ``rec_credit`` and ``rec_flush`` at FF).
+- The merge output to the top reads up to 2.5 ps more hold slack (worst on ``m_axis_tready`` at SS).
+- The configuration bus reads up to 1.5 ps more hold slack (worst on the partitions' inputs at SS).
+- The resets read 0.4 ps more hold slack (``rst_n`` at FF).
+- Scan reads up to 6.6 ps more setup slack on ``scan_in`` (at FF) and 0.2 ps more hold slack on
+  ``scan_out`` (at SS).
+
+The input paths that were traced show two causes. A model lumps the partition's input wiring into
+one pin capacitance, which slows the top's last driver and so adds hold slack. The port budgets of
+the top's own pins refer to a register chosen among the top's registers alone when the partitions
+are models, which moved the ``scan_in`` budget 6.7 ps earlier at FF.
 
 Clocks
 ------

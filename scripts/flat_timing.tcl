@@ -114,3 +114,9 @@ if {$mode eq "func"} {
     [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] $corner_name $skew $skew_limit]
   close $report
 }
+
+# worst slack per partition port group, through the partitions' netlists
+if {[info exists ::env(BOUNDARY_REPORT)]} {
+  set session flat
+  source [file dirname [info script]]/boundary_slack.tcl
+}

@@ -34,3 +34,9 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $file
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $file
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# worst slack per partition port group, with the partitions' timing models
+if {[info exists ::env(BOUNDARY_REPORT)]} {
+  set session model
+  source [file dirname [info script]]/boundary_slack.tcl
+}
