@@ -46,6 +46,7 @@ top, final         routed           +80.5       0          +7.2        951 edges
 top, sign-off 3    sign-off         +73.7       0          +10.3       --             16,161       2      326.6 x 250.6 um
 lane, scan fix     GDS              0 (+52.9)   0          +17.4       208 edges      27,933       0      54.3%
 lane, sign-off 5   sign-off         0 (+49.5)   0          +17.6       --             27,933       0      54.3%
+lane, banks        GDS              0 (+53.4)   0          +12.8       5 edges        27,949       0      53.9%
 merge, scan fix    GDS              0 (+81.4)   0          +19.8       none           22,949       0      52.1%
 merge, sign-off 4  sign-off         0 (+109.1)  0          +18.3       --             22,949       0      52.1%
 top, scan fix      routed           +108.1      0          +14.2       1,077 edges    16,444       0      326.6 x 250.6 um
@@ -68,5 +69,7 @@ the rebudgeted ports (``port_budgets.rst``) and the sign-off runs after the RTL 
 the detailed route clears.
 The partitions' routed rows give hold at the fast corner and the overflow at the end of the flow's
 own global route; the sign-off rows give the sign-off command's figures.
+The lane's bank channel blockage and the removed pin-swap setting are recorded in
+``lane_global_route.rst``.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in
 ``partition_clock_tree.rst``, ``partition_routing.rst`` and ``signoff_partitions.rst``.

@@ -21,3 +21,14 @@ lassign [macros_of fakeregfile_128x64] bank0 bank1
 lassign [macro_size $bank0] bank_width
 lassign [place_on_tracks $bank0 [expr {$column_left + $column_width + $channel}] $core_bottom MY] bank0_left bank_bottom
 place_on_tracks $bank1 [expr {$bank0_left + $bank_width + $bank_channel}] $bank_bottom MY
+
+# soft blockage between the banks
+# Over a macro only M6 runs east to west. Cells placed between the banks drive logic east of bank 1,
+# and their wires with bank 0's overflowed M6 over bank 1, so placement is kept out of the channel and
+# bank 0's wires leave it round the banks' north ends. The blockage is soft because the channel's row
+# ends hold end caps, which detailed placement refuses under a hard one.
+set bank0_box [[[ord::get_db_block] findInst $bank0] getBBox]
+set bank1_box [[[ord::get_db_block] findInst $bank1] getBBox]
+set channel_blockage [odb::dbBlockage_create [ord::get_db_block] [$bank0_box xMax] [$bank0_box yMin] \
+  [$bank1_box xMin] [$bank1_box yMax]]
+$channel_blockage setSoft

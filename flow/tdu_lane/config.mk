@@ -20,12 +20,8 @@ export SCAN_CHAINS = core_clk {0 1}
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-# the cells fill about 42% of the core beside the macros; at 0.60 they were packed in its middle
-# and the global route overflowed there
+# the cells fill about 49% of the core beside the macros and the bank channel, and the placer lifts
+# the target to the least density that fits them (0.51); at 0.60 they were packed in the core's
+# middle and the global route overflowed there
 export PLACE_DENSITY = 0.50
 
-# timing repair
-# The repair behind the tree swaps no pins and rebuilds no logic cones in the lane. This was set
-# while tracing why sign-off finds 32 stack registers of the routed lane unlike the synthesized
-# netlist; the difference stayed, and the routed lane of the sign-off run was built this way.
-export SKIP_PIN_SWAP = 1

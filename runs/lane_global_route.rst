@@ -1,0 +1,135 @@
+Lane global route over the window banks
+=======================================
+
+The routed lane at 67d9438 passed its detailed route with no violation, but a fresh global route
+of its routed database, as the project's check runs it on ``5_1_grt.odb``, left 271 gcell edges
+over their adjusted capacity, and the flow's own global route ended with 208. The runs below were
+made on that commit's RTL and synthesized netlist, with the changes of this record applied.
+
+Cause
+-----
+
+The overflow was read from the check's congestion report. Of the 271 edges, 173 have a capacity of
+4 tracks and lie over window bank 1 (x = 62 to 71 um, y = 3 to 33 um). Over a macro only M6 runs
+east to west, since the macros block M1 to M4 and the top holds every third M6 track. A second,
+smaller group lay in front of the vector table and under the stack's select logic (x = 40 to 56
+um, y = 48 to 80 um), and a few edges ran under bank 1's south end.
+
+The nets over bank 1 were bank 0's read and write data and the cells that the placer had put in the
+16.4 um channel between the banks::
+
+    _07288_: u_window.g_bank\[0\].u_bank.u_macro/rdata_out[20](46,4) _31969_/A1(102,4) _31902_/A1(102,4)
+    _08621_: u_window.g_bank\[0\].u_bank.u_macro/wdata_in[25](46,14) _25575_/Y(76,15)
+    _08435_: u_window.g_bank\[1\].u_bank.u_macro/wdata_in[0](71,10) _25389_/Y(58,11)
+
+Bank 0's read data goes to the output select beside the record pins, and its write data comes from
+the write select east of bank 1, so those wires must pass bank 1 in any case. The channel, however,
+held 742 cells (146 um2) in the routed database, and many of them drive or read logic east
+of bank 1, among them bank 1's own write select, whose outputs crossed the macro to reach its pins.
+The global route of the placed design (``3_3_place_gp``) already showed 223 edges, so the cause was
+placement and not the repairs after it.
+
+Fix
+---
+
+``lane_macros.tcl`` now puts a soft placement blockage over the channel between the banks, taken from
+the two banks' placed outlines. Global placement then leaves the channel almost empty, and bank 0's
+wires leave it northward, round bank 1. A hard blockage was refused by detailed placement, since the
+channel's row pieces hold end caps (DPL-9532), and a partial blockage of 10% failed the same way.
+
+Each idea was judged at global placement by the check's own global route, and the ones that passed
+that were taken through the tree to the flow's global route.
+
+=========================================================  ===========  ===============  =============
+Trial                                                      Global       Flow's global    Fresh global
+                                                           placement    route            route
+=========================================================  ===========  ===============  =============
+as at 67d9438                                              223          208              271
+soft blockage in the bank channel                          7            2                10
+blockage with 20% density in the channel                   11           --               --
+soft blockages in the channel and west of bank 0           4            --               --
+rows split at the channel's sides, no cells there          11           7                14
+rows split, bank channel narrowed to 8.4 um                0            9                33
+placer given the global route's layer adjustments          11           --               --
+soft blockage in the channel, no pin-swap setting          7            5                2
+soft blockages in the channel and west of bank 0, same     4            62               90
+=========================================================  ===========  ===============  =============
+
+The layer adjustments read in the global placement hook changed nothing (the same wire length to
+the hundredth of a micron), so the placer does not read them here. Splitting the rows and narrowing
+the channel emptied it fully, but took about 280 um2 of rows out of placement, and the crowding then
+grew in front of the vector table and over the narrowed bank 1. The last two rows were run after the
+pin-swap setting was removed, as described below, and the second of them is the lane as built.
+
+Results
+-------
+
+The lane was rebuilt from its synthesized netlist to GDS in this worktree. The figures at 67d9438 are
+from the reference build of that commit.
+
+==========================================  =================  =================
+Figure                                      67d9438            This change
+==========================================  =================  =================
+Fresh global route, edges over capacity     271                2
+Flow's global route, edges over capacity    208                5
+Detailed route violations                   0                  0
+Wire length after detailed route            368,624 um         346,709 um
+Setup, func at SS                           +52.9 ps           +53.4 ps
+Hold, func at FF                            +17.4 ps           +12.8 ps
+Hold, shift at FF                           +18.9 ps           +14.0 ps
+Utilization (project's check)               54.3%              53.9%
+SLVT share of cells                         1.5%               2.0%
+Hold buffers, share of cell area            0.17%              0.36%
+Outline                                     112.32 x 112.32    112.32 x 112.32
+==========================================  =================  =================
+
+Setup and hold are those of the flow's final report on the extracted parasitics, not the sign-off
+command's. The check now reports::
+
+    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+    global route: 2 gcell edges over their adjusted capacity
+    CHECK FAIL pins and overflow tdu_lane: 1 faults
+
+The two edges left lie at the east edge (x = 108 to 110 um, y = 47 to 48 um), among the input
+buffer's read select and its rebuffered select nets, beside the input slot and record pins. They
+have nothing to do with the banks, and the check still fails, so the row stays in the pending file
+with this figure.
+
+Settings whose reason had gone
+------------------------------
+
+``SKIP_PIN_SWAP = 1`` in the lane's configuration was set while the 32 stack registers that sign-off
+found unlike the synthesized netlist were traced. Their cause was the scan reorder, which now moves
+only the repeater that drives ``scan_out``, so the setting was removed and the repair after the tree
+may swap pins again. The rebuilt lane's global placement netlist was compared with the RTL by the
+equivalence target, and the routed lane by the sign-off command's lock, design and equivalence
+stages. Both passed on this build::
+
+    PASS equiv-lane: 3_3_place_gp.netlist.v equals the RTL of tdu_lane, Verdict: EQUIVALENT (exit 0)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 56 s
+
+The other settings of every level were read against their stated reasons:
+
+=================================================  ==========================================================
+Setting                                            Finding
+=================================================  ==========================================================
+lane outline and core (412 rows, 2060 sites)       holds, the rows and sites follow from the core area
+lane ``MACRO_ROWS_HALO_X = 4``                     holds, the banks have 212 pins and the stack 141
+lane ``PLACE_DENSITY = 0.50``                      reason holds, its figure of 42% was stale and now reads
+                                                   the 49% and 0.51 of this build's placement log
+merge ``PLACE_DENSITY = 0.50``                     holds, the merge's cells fill 41.7% of the free core
+merge outline and core                             holds, not rebuilt here
+common library, scan and port buffer settings      hold, they follow from the kit and the scan method
+partition ``HOLD_SLACK_MARGIN = 20``               kept, the 15 ps loss on a scan input was not measured again
+top ``MACRO_PLACE_HALO = 2 2``                     holds, the middle regions are 25.92 um high
+top ``HTREE_SRAM_LEAD = 40``                       kept, the partitions' SRAM clock lead was not measured again
+=================================================  ==========================================================
+
+Not checked
+-----------
+
+The sign-off command was run only on its lock, design and equivalence stages, so sign-off timing,
+DRC and LVS of the rebuilt lane are not yet known. The top was not rebuilt on the new lane views.
+The remaining two edges at the east edge were not worked on.
