@@ -2,10 +2,10 @@
 # project's own scripts; every step runs, and the last line counts the misses
 SIGNOFF_STEPS = final-lane final-report-lane views-lane owncheck-lane signoff-lane \
 	final-merge final-report-merge views-merge owncheck-merge signoff-merge \
-	top-final top-taps top-flat owncheck-top signoff-top top-drop \
+	top-final top-taps top-flat owncheck-top hold-total signoff-top top-drop \
 	scan-shift-lane scan-shift-merge scan-shift-top reset-x-top
 
-.PHONY: signoff signoff-lane signoff-merge signoff-top
+.PHONY: signoff signoff-lane signoff-merge signoff-top hold-total
 
 signoff:
 	@passed=0; failed=0; \
@@ -24,3 +24,8 @@ signoff-merge:
 
 signoff-top:
 	signoff run signoff/tdu_top.toml --record --out build/signoff/tdu_top
+
+# hold buffers over the whole design, each level counted once a copy, from the levels' own checks
+hold-total:
+	python3 scripts/check_hold_total.py build/tdu_lane/logs/check_hold_share.log=4 \
+	  build/tdu_merge/logs/check_hold_share.log=1 build/tdu_top/logs/check_hold_share.log=1

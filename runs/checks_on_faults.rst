@@ -111,3 +111,11 @@ run or a fault's ``needs`` names, so those lists were not put to the test.
 No fault was planted for the M4 to M5 vias of the first table, whose ``PSM-0069`` the stack fault
 also brings about, nor for the tap report, flat timing, the drop across levels, the scan shift or
 the four-state reset run.
+
+The hold share over the whole design (``scripts/check_hold_total.py``, ``make hold-total``) sums
+each level's own hold share result once a copy.
+On the results of the fourth sign-off round it reads 1.00% and passes.
+Given a level log that claims 100 um2 of hold buffers in 100 um2 of cells, it reads 100.00% and
+fails, and a log that is missing stops it with an error and exit 1::
+
+    FAIL hold share of the design: 5 cells, 100.0 of 100.0 um2, 100.00% (limit under 10%)
