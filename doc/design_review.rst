@@ -76,7 +76,7 @@ S1    high      Lane time steps backwards (the traced chip    After 32 cycles in
                 restarts): two lanes' branches each wait for  leave, the head of the lowest-numbered non-   reached in two paced episodes and each
                 the other's older timestamp, and the merge    empty FIFO leaves regardless of order.        release counted.
                 deadlocks.
-S2    high      A lane's older timestamp still waits in its   Each lane raises rec_hold while its window    Bench run hold passes, with 1,539 order
+S2    high      A lane's older timestamp still waits in its   Each lane raises rec_hold while its window    Bench run hold passes, with 2,036 order
                 speculation window while another lane's       holds an unsent timestamp, and the merge      checks and a flush.
                 newer records leave, so timestamps leave out  holds other lanes' newer records back. After
                 of order.                                     16 stalled cycles the merge flushes the

@@ -715,6 +715,46 @@ def case_restart(protocol):
     return dict(streams=streams, steps=steps)
 
 
+HISTORY_TIME = 0x10100
+HISTORY_RECORDS = 900
+
+
+def align_lanes(streams, extra):
+    for stream in streams:
+        stream.align()
+    beat = max(stream.beat for stream in streams) + extra
+    for stream in streams:
+        pad_to(stream, beat)
+    return beat
+
+
+def history_section(streams, marks):
+    # Lane 1 sends no commit packet. Its early timestamps fill its time queue
+    # in the merge behind the older ones that lane 2 keeps speculative, so
+    # lane 1 stops reading inside a committed range while flushes reach it
+    # and its next speculative records join that range.
+    holder, subject = streams[2], streams[1]
+    start = align_lanes(streams, 40)
+    for number in range(320):
+        holder.timestamp(HISTORY_TIME - 60 + number // 8)
+        holder.pads(8)
+    subject.pad_beats(2)
+    low = len(subject.data)
+    subject.timestamp(HISTORY_TIME)
+    count = 1
+    while count < HISTORY_RECORDS:
+        if count < 64 and count % 3 == 1:
+            subject.timestamp(HISTORY_TIME + count // 8)
+            count += 1
+        else:
+            subject.atoms([1, 0])
+            count += 2
+    subject.commit()
+    marks["history"] = (low, len(subject.data))
+    holder.align()
+    holder.commit()
+
+
 def case_hold(protocol):
     # Lane 1 holds a speculative timestamp from hold_start to hold_end. The
     # other lanes go on at lane times no later than its last sent one, so
@@ -793,6 +833,12 @@ def case_hold(protocol):
         stream.commit()
         streams.append(stream)
 
+    history_section(streams, marks)
+    align_lanes(streams, 8)
+
+    # Flushes move the lane's implicit commits away from the model's, so in
+    # the history section only the records after the last 256 may differ in
+    # the speculative-history flag. Every earlier one leaves flagged.
     def alternate(lane, records):
         if lane == 1:
             low, high = marks["hold"], marks["release"]
@@ -801,11 +847,17 @@ def case_hold(protocol):
         else:
             return None
         kind = protocol.kind["timestamp"]
+        history_low, history_high = marks.get("history", (0, 0))
         values = []
+        index = 0
         for record in records:
             value = record.value
             if low <= record.offset < high and value >> 60 != kind:
                 value |= protocol.flag["speculative"]
+            if lane == 1 and history_low <= record.offset < history_high:
+                if index > HISTORY_RECORDS - protocol.window and value >> 60 != kind:
+                    value ^= protocol.flag["speculative"]
+                index += 1
             values.append(value)
         return values
 
