@@ -439,6 +439,17 @@ module tdu_spec_window
                       && (dequeue ? range_valid[1] : range_valid[0]);
   assign add_first = append_held && !extend_second && !extend_first && !add_second;
 
+  // A head range that is extended while it is being read starts again at the
+  // read pointer, because the range test covers at most 256 records and the
+  // records behind the pointer have left.
+  logic [8:0] extend_base;
+  logic       extend_from_read;
+  logic [8:0] extend_start;
+
+  assign extend_base = dequeue ? range_start[1] : range_start[0];
+  assign extend_from_read = reached(read_pointer, extend_base);
+  assign extend_start = extend_from_read ? read_pointer : extend_base;
+
   always_ff @(posedge clk) begin
     if (append) begin
       append_start <= commit_pointer;
@@ -458,6 +469,8 @@ module tdu_spec_window
   always_ff @(posedge clk) begin
     if (add_first) begin
       range_start[0] <= append_start;
+    end else if (extend_first) begin
+      range_start[0] <= extend_start;
     end else if (dequeue) begin
       range_start[0] <= range_start[1];
     end
@@ -532,6 +545,37 @@ module tdu_spec_window
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    commit_visible - read_pointer <= write_pointer - read_pointer);
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) 9'(read_count) <= committed);
+
+  // event counts for the bench log
+  int unsigned flush_with_cancel = 0;
+  int unsigned flush_with_commit = 0;
+  int unsigned event_waits = 0;
+  int unsigned event_with_flush = 0;
+  int unsigned event_with_implicit = 0;
+  int unsigned long_extensions = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst === 1'b0) begin
+      if (flush && cancel[0])
+        flush_with_cancel++;
+      if (flush && write[0] && entry_valid[1] && is_commit[1] && (range_valid[0] || append_held))
+        flush_with_commit++;
+      if (lead_blocked || tail_blocked)
+        event_waits++;
+      if (entry_event && flush)
+        event_with_flush++;
+      if (entry_event && (implicit[0] || implicit[1]))
+        event_with_implicit++;
+      if (extend_first && !reached(append_finish - 9'd1, extend_base))
+        long_extensions++;
+    end
+  end
+
+  final begin
+    if (flush_with_cancel + flush_with_commit + event_waits + event_with_flush + event_with_implicit + long_extensions != 0)
+      $display("%m: flush with cancel %0d, flush with commit %0d, event waits %0d, event with flush %0d, event with implicit commit %0d, head ranges extended past 256 records %0d",
+               flush_with_cancel, flush_with_commit, event_waits, event_with_flush, event_with_implicit, long_extensions);
+  end
 `endif
 
 endmodule
