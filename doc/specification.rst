@@ -497,7 +497,10 @@ Inside each partition the SRAM clock pins hang on an early branch that
 reaches them 30 to 70 ps before the registers, which saves hold buffers on
 the SRAM inputs. The partitions' own trees have a mean latency of 217 ps
 (lane) and 201 ps (merge) at SS, and the top's registers are padded to the
-middle of those delays.
+middle of those delays. The west group, which captures the trace input, gets
+one pad less and is clocked about 12 ps earlier at TT, because its hold
+against the ports' minimum of 0 counts from the mean arrival of the top's
+registers, while its setup has over 250 ps in hand.
 
 ============================================= ============ ==============
 budget                                        limit        first routed top
@@ -552,5 +555,7 @@ There are nine chains. Chains 0 to 7 run through the top's ``core_clk``
 registers and then through lane ``c / 2`` (its chain ``c mod 2``), and
 chains 0 and 1 end with the merge's two chains. Chain 8 holds the ``hclk``
 registers. Chains never mix clock domains, so they need no lockup latches.
+In the top the flip-flops behind one clock gate are stitched in one run, so
+that few scan hops cross between gated branches of the tree.
 ASAP7's scan flip-flop has only an inverted output, so a chain can invert
 its data.

@@ -51,6 +51,9 @@ merge, scan fix    GDS              0 (+81.4)   0          +19.8       none     
 merge, sign-off 4  sign-off         0 (+109.1)  0          +18.3       --             22,949       0      52.1%
 top, scan fix      routed           +108.1      0          +14.2       1,077 edges    16,444       0      326.6 x 250.6 um
 top, sign-off 4    sign-off         +103.1      0          +16.4       --             16,444       0      326.6 x 250.6 um
+top, HB anywhere   routed           -105.4      -105.4     +12.2       --             17,845       0      326.6 x 250.6 um
+top, HB for hold   routed           +92.5       0          +12.0       --             17,015       0      326.6 x 250.6 um
+top, hold fixes    routed           +111.9      0          +4.0        --             13,263       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -73,3 +76,5 @@ The lane's bank channel blockage and the removed pin-swap setting are recorded i
 ``lane_global_route.rst``.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in
 ``partition_clock_tree.rst``, ``partition_routing.rst`` and ``signoff_partitions.rst``.
+The last three top rows are the attempts on the top's hold buffer share, from the netlist and
+partition views of commit 67d9438, recorded in ``top_hold_buffers.rst``; their overflow was not counted.

@@ -66,17 +66,44 @@ proc serpentine {flops stripe_height} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $entry 3 }
 }
 
-# scan flops by domain
+# the clock gate in front of a clock pin, through buffers and inverters, or none
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# scan flops by domain, and within it by clock gate where SCAN_GROUP_GATES is set
 set domains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
     continue
   }
-  dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+  set clock_pin [$inst findITerm CLK]
+  set gate ""
+  if {[info exists ::env(SCAN_GROUP_GATES)] && $::env(SCAN_GROUP_GATES)} {
+    set gate [clock_gate $clock_pin]
+  }
+  dict set domains [clock_port $clock_pin] $gate $inst 1
 }
-foreach domain [dict keys $domains] {
+dict for {domain gates} $domains {
   if {![dict exists $::env(SCAN_CHAINS) $domain]} {
-    error "scan stitch: [llength [dict get $domains $domain]] scan flops on '$domain', which has no chains"
+    set count [tcl::mathop::+ {*}[lmap flops [dict values $gates] { dict size $flops }]]
+    error "scan stitch: $count scan flops on '$domain', which has no chains"
   }
 }
 
@@ -85,7 +112,12 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
   if {![dict exists $domains $domain]} {
     error "scan stitch: no scan flop on $domain"
   }
-  set ordered [serpentine [dict get $domains $domain] $stripe_height]
+  # flops behind one clock gate stay together, because each gate gets a branch of its own and a
+  # scan hop between branches needs hold buffers for their skew and OCV
+  set ordered {}
+  foreach gate [lsort [dict keys [dict get $domains $domain]]] {
+    lappend ordered {*}[serpentine [dict keys [dict get $domains $domain $gate]] $stripe_height]
+  }
   set total [llength $ordered]
   set count [llength $chains]
   set position 0

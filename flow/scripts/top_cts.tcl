@@ -106,16 +106,26 @@ dict for {region registers} $::htree_group_pins {
 dict for {gate registers} $::htree_gate_pins {
   lappend units [list $gate $registers [dict get $::htree_gate_nets $gate]]
 }
+
+# the groups that capture the trace input are aimed one pad early: their hold against the ports'
+# minimum of 0 counts from the mean arrival of the top's registers and carries the OCV of two
+# branches, while the 530 ps input budget leaves them over 250 ps of setup slack at SS
+set early_groups {}
+if {[info exists ::env(HTREE_EARLY_GROUPS)]} {
+  set early_groups $::env(HTREE_EARLY_GROUPS)
+}
+
 foreach unit $units {
   lassign $unit name registers net_name
   lassign [inst_box [[[$block findNet $net_name] getFirstOutput] getInst]] x y
   set pad_name htree_pad_[regsub -all {[^A-Za-z0-9_]} $name _]
   set before [group_mean $registers]
+  set lead [expr {$name in $early_groups ? 1 : 0}]
   set added 0
   set step 12.0
   while {$tree_delay > 0.0 && $added < 16} {
     set mean [group_mean $registers]
-    if {$target - $mean <= $step / 2.0} {
+    if {$target - $lead * $step - $mean <= $step / 2.0} {
       break
     }
     set driver [[[$block findNet $net_name] getFirstOutput] getInst]
@@ -157,6 +167,12 @@ foreach net [htree_nets] {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold repair alone may take the HB delay cells: the common bar on weak cells stays for every other
+# repair, where they would stand as slow repeaters on long wires
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose

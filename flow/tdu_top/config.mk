@@ -32,6 +32,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # a data synchronizer's first stage stays plain
 export SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7} hclk {8}
 export SCAN_PLAIN_FLOPS = *u_first_stage
+# flops behind one clock gate are stitched in one run, so that few scan hops cross from one gated
+# branch of the tree to another
+export SCAN_GROUP_GATES = 1
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -50,7 +53,13 @@ export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export HTREE_REPORT = $(TOP_BUILD)/reports/htree_build.txt
 # the partitions clock their SRAMs on an early branch, about 40 ps ahead of their registers
 export HTREE_SRAM_LEAD = 40
+# the trace input's first register stage, aimed one pad ahead of the other groups
+export HTREE_EARLY_GROUPS = west
 export HOLD_SLACK_MARGIN = 20
+# the HB delay cells give more hold delay per area than any buffer, and the top's hold buffers count
+# against a share of its cell area; the hooks after the clock tree and at global routing free them
+# for hold repair alone
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 export SETUP_SLACK_MARGIN = 0
 
 # routing

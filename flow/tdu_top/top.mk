@@ -2,7 +2,7 @@ top_build = build/tdu_top
 top_blocks = $(top_build)/blocks
 top_flow = $(call flow,tdu_top)
 
-.PHONY: top-views top-cts top-route top-final top-timing top-taps top-flat top-budgets top-drop top-picture
+.PHONY: top-views top-cts top-route top-final top-timing top-taps top-hold-classes top-flat top-budgets top-drop top-picture
 
 # the partitions' views as they stood when the top was started, so that a partition run in the
 # meantime leaves the top's stages consistent
@@ -52,6 +52,12 @@ $(top_build)/reports/htree_taps.txt: $(top_build)/$(TAP_STAGE).odb scripts/htree
 	RUN_LOG_NAME_STEM=htree_taps_$(corner) STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc \
 	TAP_CORNER=$(corner) TAP_REPORT=$(CURDIR)/$@ && ) true
 	test `grep -c '^PASS' $@` -eq 3
+
+# the top's hold buffers by path class, with the paths in each that needed the most delay
+top-hold-classes: $(top_build)/reports/hold_classes.txt
+$(top_build)/reports/hold_classes.txt: $(top_build)/6_final.odb scripts/hold_buffer_classes.tcl constraints/tdu_top.sdc
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffer_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	STAGE_ODB=$(CURDIR)/$< SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc CLASS_REPORT=$(CURDIR)/$@
 
 # flat timing across the hierarchy, and the clock insertion and skew from it, on whatever each level
 # has reached; FLAT_FROM_tdu_lane or FLAT_FROM_tdu_merge may name another folder for a partition
