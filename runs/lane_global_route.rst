@@ -133,3 +133,87 @@ Not checked
 The sign-off command was run only on its lock, design and equivalence stages, so sign-off timing,
 DRC and LVS of the rebuilt lane are not yet known. The top was not rebuilt on the new lane views.
 The remaining two edges at the east edge were not worked on.
+
+Edges at the east pins
+----------------------
+
+The two edges that the bank channel blockage left lay at the foot of the record band (x = 108.3 to
+109.4 um, y = 47.3 to 48.5 um), where the check reported vertical congestion::
+
+    violation type: Vertical congestion
+    	comment: capacity:15 usage:16 congestion:1
+    	bbox = (108.3000, 47.3100) - (108.8700, 47.8800) on Layer -
+
+The record registers (``u_output.rec_data``) are placed at the lane's south edge beside the window
+banks, at y = 1 to 11 um, because their select reads the banks. The record pins stand in the band
+around mid-height, from y = 48.3 um up. Placement put each register's output inverter and its port
+buffer against the east edge at y = 17 to 38 um, in the same column as the input slot's port buffers
+(slot pins at y = 21.5 to 27.7 um), so the record wires rose to their pins in the last five gcell
+columns. Of the 225 nets whose guides on M3 or M5 crossed y = 47.6 um east of x = 106 um, 127 were
+nets of the record band's ports. The rest were the input buffer's read select, its rebuffered select nets and
+six slot inputs whose hold buffers stand at y = 56 to 61 um, and their cells filled the hot gcells
+themselves. The edges did not appear in the global route of the global placement, only after the
+port buffers and the repairs.
+
+``lane_pins.tcl`` now puts a soft placement blockage 3 um wide along the east edge of the core,
+from the core's bottom to the top of the record band. The inverters and port buffers are then
+placed west of it, and the record wires rise over a wider stretch. The strip ends at the record
+band because the configuration pins above it need their cells at the edge.
+
+Each trial was taken from the synthesized netlist of c564374 through the flow's global route, and
+the check's global route was run on its global placement and on its ``5_1_grt.odb``.
+
+=============================================  ===========  ============  ===============
+Trial                                          Global       Fresh global  Flow's global
+                                               placement    route         route
+=============================================  ===========  ============  ===============
+as at c564374                                  7            2             5
+strip 3 um wide, y = 10 um to the band's top   0            6             5
+blockage 6 um wide in the gap below the band   1            9             4
+strip 3 um wide, core bottom to band's top     1            1             5
+strip 2 um wide, y = 10 um to the band's top   3            2             4
+strip 3 um wide over the whole east edge       140          575           369
+strip 4 um wide, core bottom to band's top     6            19            22
+strip 2.5 um wide, core bottom to band's top   0            14            6
+strip 3 um wide, core bottom to band's foot    3            15            6
+=============================================  ===========  ============  ===============
+
+No edge over capacity stayed at the east pins in any trial with a strip. The edges that remained lay
+over bank 1's east end (x = 67 to 71 um) and in front of the vector table (x = 26 to 45 um, y = 45
+to 80 um), which are the two areas that were crowded at 67d9438, and their count moved from 1 to 19
+with a strip width change of half a micron. The strip over the whole edge pushed the configuration
+logic into the middle of the lane. The third row was built.
+
+The lane was rebuilt from the same netlist to GDS in this worktree with that strip.
+
+==========================================  =================  =================
+Figure                                      c564374            Edge strip
+==========================================  =================  =================
+Fresh global route, edges over capacity     2                  1
+Flow's global route, edges over capacity    5                  5
+Detailed route violations                   0                  0
+Wire length after detailed route            346,709 um         353,892 um
+Setup, func at SS                           +53.4 ps           +57.9 ps
+Hold, func at FF                            +12.8 ps           +12.2 ps
+Hold, shift at FF                           +14.0 ps           +12.2 ps
+Utilization (project's check)               53.9%              54.2%
+SLVT share of cells                         2.0%               0.3%
+Hold buffers, share of cell area            0.36%              0.16%
+Outline                                     112.32 x 112.32    112.32 x 112.32
+==========================================  =================  =================
+
+The check now reports::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    global route: 1 gcell edges over their adjusted capacity
+    CHECK FAIL pins and overflow tdu_lane: 1 faults
+
+The edge left is vertical, in front of the vector table (x = 37.05 to 37.62 um, y = 71.82 to 72.39
+um, capacity 21, usage 22), and the flow's own five edges lie in the same area (x = 26 to 42 um,
+y = 46 to 74 um). None is at the east edge or over bank 1. The check still fails, so the row stays
+in the pending file with this figure.
+
+The sign-off command was not run on this build, so sign-off timing, DRC, LVS and equivalence of the
+rebuilt lane are not known, and the top was not rebuilt on its views. Setup and hold above are the
+flow's final report on the extracted parasitics. The crowding in front of the vector table was not
+worked on.

@@ -18,3 +18,13 @@ pin_group right [expr {$clock_y + 0.6}] [expr {$clock_y + $record_reach}] \
   [concat [lrange [bus rec_data 128] 64 127] rec_credit rec_hold rec_flush]
 pin_group right [expr {$clock_y + $record_reach + 2}] [expr {$die_top - 10}] \
   [concat cfg_req cfg_we [bus cfg_addr 10] [bus cfg_wdata 32] cfg_ack [bus cfg_rdata 32]]
+
+# soft blockage along the pin edge, up to the record band's top
+# The record registers sit at the south edge beside the window banks, and placement lined their
+# inverters and port buffers, with the input slot's buffers, against this edge below the record band,
+# so every record wire rose in the last gcell columns. Keeping that strip clear spreads them west.
+set core [[ord::get_db_block] getCoreArea]
+set edge_strip [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {[$core xMax] - [ord::microns_to_dbu 3.0]}] [$core yMin] \
+  [$core xMax] [ord::microns_to_dbu [expr {$clock_y + $record_reach}]]]
+$edge_strip setSoft
