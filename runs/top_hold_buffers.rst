@@ -207,3 +207,26 @@ Not run: the rest of the sign-off command, equivalence, and the four-state reset
 The placement check ``make check-top`` passes its constraint checks, and its layout check stops
 with ``no targets for tdu_top``, since ``scripts/check_layout.tcl`` holds targets for the
 partitions only.
+
+Hold margin with the third attempt
+----------------------------------
+
+The thin hop came from the gap between the repair after global routing and the extracted layout,
+about 16 ps on that hop, not from the hold cells or the scan order.
+The top was rebuilt from the tree on with the third attempt's files and a larger
+``HOLD_SLACK_MARGIN``, and flat timing was run on each.
+The growth in hold buffers is almost all on scan hops, whose own slack lies between 20 and 30 ps.
+
+================  ==========================  ===========  ===================  ==========
+margin            hold buffers                share        flat hold FF, both   skew SS
+================  ==========================  ===========  ===================  ==========
+20 ps             672, 49.4 um2               2.81%        +4.0 ps              80.7 ps
+25 ps             1,880, 119.9 um2            6.53%        +10.0 ps             80.8 ps
+30 ps             2,344, 149.9 um2            8.06%        +17.4 ps             78.2 ps
+================  ==========================  ===========  ===================  ==========
+
+The flow keeps 25 ps, which leaves the scan hop 10 ps of flat hold and the share 3.5 points under
+the specification's 10%.
+Flat setup stays at +52.9 ps at SS (inside the lane) for all three, and insertion at 400 ps.
+These were built on the partitions of commit 67d9438, so the closing sign-off run gives the figures
+of the design as released.

@@ -55,7 +55,9 @@ export HTREE_REPORT = $(TOP_BUILD)/reports/htree_build.txt
 export HTREE_SRAM_LEAD = 40
 # the trace input's first register stage, aimed one pad ahead of the other groups
 export HTREE_EARLY_GROUPS = west
-export HOLD_SLACK_MARGIN = 20
+# repair after global routing read the top's worst scan hop about 16 ps better than the routed,
+# extracted layout does, so the margin holds 25 ps to leave that hop 10 ps at FF
+export HOLD_SLACK_MARGIN = 25
 # the HB delay cells give more hold delay per area than any buffer, and the top's hold buffers count
 # against a share of its cell area; the hooks after the clock tree and at global routing free them
 # for hold repair alone
