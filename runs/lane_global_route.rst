@@ -217,3 +217,56 @@ The sign-off command was not run on this build, so sign-off timing, DRC, LVS and
 rebuilt lane are not known, and the top was not rebuilt on its views. Setup and hold above are the
 flow's final report on the extracted parasitics. The crowding in front of the vector table was not
 worked on.
+
+Facing banks and a moved bank
+-----------------------------
+
+A clean build of the lane at 6e6cb92, which holds a small fix to the window RTL, left 3 edges over
+their adjusted capacity in the check's global route of ``5_1_grt.odb``, and 4 in the flow's own::
+
+    violation type: Horizontal congestion
+    	srcs: net:_08466_ net:_08468_ net:_08480_ net:_08546_ net:net707
+    	comment: capacity:4 usage:5 congestion:1
+    	bbox = (69.5400, 13.1100) - (70.1100, 13.6800) on Layer -
+
+Two edges lie over bank 1 (x = 69.54 to 70.68 um, y = 13.11 to 13.68 um) and one in the open area
+above bank 0 (x = 33.06 um, y = 36.48 um, capacity 16, 17 nets with clock leaf nets among them).
+The four data nets over bank 1 are bank 0's write data, driven by its write select (``OAI21x1``
+cells at x = 75 to 77 um), which placement put east of bank 1 beside bank 1's own select. The
+flow's route guides name 145 nets that cross bank 1 on M6. Of these, 93 reach bank 0's pins, and
+most of the other 48 join a write select cell in the bank channel (x = 50 to 58 um) to its twin of
+bank 1 east of the bank, since both read the same record bits (``u_record.entry_record``,
+``u_record.u_stack.pending_value``). Global placement weighs wire length only, and sees no cost in
+a wire that crosses a macro on M6, so the window's logic spreads on both sides of bank 1.
+
+Since the cause lay in the arrangement of the macros, three arrangements were tried, in which no
+bank's pins face the other bank's back. Each was taken from the synthesized netlist of 6e6cb92
+through the flow's global route, without the bank channel blockage, and the check's global route
+was run on its global placement and on its ``5_1_grt.odb``.
+
+==============================================  ===========  ===============  ============
+Trial                                           Global       Flow's global    Fresh global
+                                                placement    route            route
+==============================================  ===========  ===============  ============
+as at 6e6cb92                                   1            4                3
+bank 1 turned (R0) to face bank 0, 16.4 um      62           207              213
+bank 1 turned, channel of 40 um                 10           53               58
+bank 1 in the west column, above the table      17           343              579
+==============================================  ===========  ===============  ============
+
+With the banks facing each other the logic that reads both stayed east of bank 1, and its wires
+now crossed the bank to reach the pins in the channel, 40 of the 62 edges at global placement
+lying over bank 1. The wider channel moved bank 1 to x = 86 um, and the logic west of bank 0 then
+crossed bank 0 as well. With bank 1 in the west column the window logic spread round bank 0, and
+its 128 data wires to the distant bank overflowed the whole of bank 0 (x = 30 to 50 um). In each
+case the macro that stands between a bank's pins and the logic it shares with the other bank is
+crossed. No arrangement was better than the one built, so none was kept, and the lane's
+scripts are unchanged.
+
+The crossing is a property of two banks that share their write data and stand in one row, and it
+would be removed by a placement that keeps each bank's select in front of its own pins and the
+shared record registers north of both banks, which the placer is not given today. A fence for the
+window's cells and a lower M6 adjustment over the macros alone were not tried. The check still
+fails with 3 edges, and this is the third attempt that missed it, so the row stays in the pending
+file with the figure of 6e6cb92. No trial was taken past the global route, so no timing,
+utilization or share figure of this section is new.

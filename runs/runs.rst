@@ -48,6 +48,8 @@ lane, scan fix     GDS              0 (+52.9)   0          +17.4       208 edges
 lane, sign-off 5   sign-off         0 (+49.5)   0          +17.6       --             27,933       0      54.3%
 lane, banks        GDS              0 (+53.4)   0          +12.8       5 edges        27,949       0      53.9%
 lane, pin strip    GDS              0 (+57.9)   0          +12.2       5 edges        27,863       0      54.2%
+lane, facing       global route     --          --         --          207 edges      --           --     --
+lane, bank west    global route     --          --         --          343 edges      --           --     --
 merge, scan fix    GDS              0 (+81.4)   0          +19.8       none           22,949       0      52.1%
 merge, sign-off 4  sign-off         0 (+109.1)  0          +18.3       --             22,949       0      52.1%
 top, scan fix      routed           +108.1      0          +14.2       1,077 edges    16,444       0      326.6 x 250.6 um
@@ -73,8 +75,8 @@ the rebudgeted ports (``port_budgets.rst``) and the sign-off runs after the RTL 
 the detailed route clears.
 The partitions' routed rows give hold at the fast corner and the overflow at the end of the flow's
 own global route; the sign-off rows give the sign-off command's figures.
-The lane's bank channel blockage, the removed pin-swap setting and the strip along its pin edge
-are recorded in ``lane_global_route.rst``.
+The lane's bank channel blockage, the removed pin-swap setting, the strip along its pin edge and
+the trials of other bank arrangements are recorded in ``lane_global_route.rst``.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in
 ``partition_clock_tree.rst``, ``partition_routing.rst`` and ``signoff_partitions.rst``.
 The last three top rows are the attempts on the top's hold buffer share, from the netlist and
