@@ -2,7 +2,7 @@
 VERIFY_THREADS = 4
 
 .SECONDEXPANSION:
-.PHONY: equiv-lane equiv-merge reset-x-top
+.PHONY: equiv-lane equiv-merge reset-x-top window-test
 
 # a level's netlist from any of its databases, without the cells that have only supply pins
 build/%.netlist.v: build/%.odb scripts/write_netlist.tcl
@@ -91,3 +91,19 @@ reset-x-top: $(SIM_MODELS) $(reset_x_netlists) tests/reset_x_tb.sv
 	designs="$(if $(RESET_X_STAGE),rtl and the $(RESET_X_STAGE) netlists,rtl only while some level is not routed)"; \
 	if [ -z "$$failed" ]; then echo "PASS reset-x-top: no control output unknown in reset or after it, $$designs"; \
 	else echo "FAIL reset-x-top: failed on$$failed, see $(reset_x_dir)"; exit 1; fi
+
+# the lane's speculation window alone, directed cases and random traffic against the testbench's reference
+WINDOW_SEED ?= 1
+window_dir = build/tdu_lane/window_test
+WINDOW_FILES = $(KIT_MODELS) tb/models/fakeregfile_128x64.sv rtl/tdu_pkg.sv rtl/tdu_clock_gate.sv \
+	rtl/tdu_regfile_128x64.sv rtl/tdu_spec_window.sv tests/spec_window_tb.sv
+
+window-test: $(WINDOW_FILES)
+	mkdir -p $(window_dir)
+	printf '%s\n' $(WINDOW_FILES) > $(window_dir)/files.f
+	poppy sim -f $(window_dir)/files.f --top spec_window_tb $(SIM_ARGS) +seed=$(WINDOW_SEED) \
+	  > $(window_dir)/run.log 2>&1; status=$$?; \
+	grep -h "^\[cycle\|^spec_window_tb\|ERROR" $(window_dir)/run.log | head -40; \
+	if [ $$status -eq 0 ] && grep -q "^PASS spec_window_tb" $(window_dir)/run.log; \
+	then echo "PASS window-test: every record left the window in order with its flag, seed $(WINDOW_SEED)"; \
+	else echo "FAIL window-test: exit $$status, see $(window_dir)/run.log"; exit 1; fi
