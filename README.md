@@ -83,12 +83,13 @@ The test command, which continuous integration also runs, is
 
     make ci
 
-It runs the reference model's unit tests, the bench on the RTL under the
-sign-off command (`signoff run --only lock,design,bench` at every level,
-with coverage and mutants at the top), the lane's flow through global
-placement with its constraint, floorplan and scan checks, equivalence of
-that netlist with the RTL, and `signoff run --early` at every level, and
-ends with a count of its steps.
+It runs the reference model's unit tests, the speculation window's own
+testbench (`tests/spec_window_tb.sv`, also `make window-test`), the bench
+on the RTL under the sign-off command (`signoff run --only
+lock,design,bench` at every level, with coverage and mutants at the top),
+the lane's flow through global placement with its constraint, floorplan
+and scan checks, equivalence of that netlist with the RTL, and `signoff run
+--early` at every level, and ends with a count of its steps.
 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off of the
 lane, the merge and the top one at a time with `--record`, and then the
