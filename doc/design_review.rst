@@ -97,9 +97,9 @@ S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurren
                 each context's stack.
 S7    medium    The workload loses 8 slots in 1,000. A        A return's stack read starts in L4 from the   Workload run reads 1000 and fails below it.
                 return's first pop after a cancel waits a     pointer that it will find in L5, a push's     Bench runs returns, cancel and specfull
-                cycle for its refill, a slot with two atom    write waits in a one-entry register while     pass. The cases that no run reaches stand in
-                records and a commit or cancel takes two      the port is busy, and the window takes two    the pending list.
-                cycles, and a push's write holds the one      records with a commit or cancel in one
+                cycle for its refill, a slot with two atom    write waits in a one-entry register while     pass. The window's unit test passes, with
+                records and a commit or cancel takes two      the port is busy, and the window takes two    flushes placed beside commits and cancels
+                cycles, and a push's write holds the one      records with a commit or cancel in one        and commits held back by two ranges.
                 port of the stack SRAM ahead of a refill.     cycle.
 ====  ========  ============================================  ============================================  ============================================
 

@@ -154,9 +154,16 @@ module tdu_spec_window
                         && (ranges_full
                             || ((flush || (active_first && first_full)) && (range_valid[0] || append_held)));
 
+  // A commit in the second slot also waits while one range is held and a
+  // flush of the same cycle starts another, because the range registers see
+  // the flush's range a cycle late.
+  logic second_ranges_full;
+
+  assign second_ranges_full = ranges_full || (flush && (range_valid[0] || append_held));
+
   assign done[1] = entry_valid[1] && (!active_first || done[0]) && !tail_blocked
                    && (is_record[1] ? (write[0] ? free > 9'd1 : free != '0)
-                       : is_commit[1] ? !(ranges_full && !second_empty) : 1'b1);
+                       : is_commit[1] ? !(second_ranges_full && !second_empty) : 1'b1);
   assign write[1] = done[1] && is_record[1];
   assign implicit[1] = write[1] && second_full;
   assign cancel[1] = done[1] && is_cancel[1];

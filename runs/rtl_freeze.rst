@@ -88,3 +88,119 @@ event counts stay at zero in every run. A commit beside two records that meets
 an implicit commit is reached in run ``specfull`` (lanes 2 and 3, once and
 four times). The flush with a commit in the second slot is not corrected,
 because it has no failing test yet.
+
+Commit beside a flush and the limit of two ranges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The failing test is the window's unit test (``tests/spec_window_tb.sv``, run
+by ``make window-test``), in its sequence of a flush with a commit packet in
+the second slot. One range of implicitly committed records waits, two
+records follow with a commit packet, and two more are speculative. A flush
+then meets a record in the first slot and a commit packet in the second.
+
+The flush acts ahead of the cycle's entries and starts the second range, so
+the commit packet would commit the record explicitly behind two ranges. The
+specification holds it back until the oldest range has left (Finfoot-TDU
+specification, Speculation window). The window took it, because a commit in
+the second slot looked only at the range registers, which see the flush's
+range a cycle later. The next flush then extended the second range over the
+explicitly committed record, and that record left with bit 48 set. The RTL
+was wrong.
+
+The fix holds a commit in the second slot while a flush of the same cycle
+meets a held range or one that is about to be entered, which is the term
+that a commit behind two records already used. Where the flush joins the
+held range, the commit waits one cycle more than it needs to, and that costs
+a cycle only in a flush cycle.
+
+The test run on the window of commit b78299b, before this change, gives::
+
+    [cycle 21] flush with a commit in the second slot: second slot (commit) taken while the rules hold it back, 2 ranges wait
+    ERROR: rtl/tdu_spec_window.sv:537: [ProcAssertFail] concurrent assertion failed
+    [cycle 41] flush with a commit in the second slot: record 9 left as 11cfee6000000009, expected 11ceee6000000009
+    [cycle 67] flush with a commit in the second slot, the oldest range leaves: second slot (commit) taken while the rules hold it back, 2 ranges wait
+    FAIL spec_window_tb: 3 check failures
+
+Line 537 is the window's own assertion that an implicit commit with both
+ranges in use extends the second.
+
+=================================  =============================  ==========================================
+window                             unit test, seed 1              sequence of a flush with a commit
+=================================  =============================  ==========================================
+b78299b                            FAIL, 3 check failures         commit taken, record 9 leaves with bit 48
+with the fix                       PASS, 7,857 cycles             commit waits for the oldest range
+=================================  =============================  ==========================================
+
+Window unit test
+^^^^^^^^^^^^^^^^
+
+The test drives the window alone, with its entry inputs, ``rec_flush`` and a
+credit that enables its reads set on given cycles. It keeps a queue
+reference written from the specification's rules (Finfoot-TDU
+specification, Speculation window and Timestamp hold), not from the RTL.
+Every record must leave in order, once, with bit 48 set exactly when it was
+committed implicitly and left alone on a timestamp record, and no cancelled
+record may leave. A commit that the rules hold back must not be taken, and
+an entry that the rules let in must be taken within four cycles, because the
+window counts reads, cancels and departed ranges a cycle or two late.
+``rec_hold`` must be high while a timestamp is unsent, and low again within
+four cycles after the last one was sent or cancelled.
+
+Directed sequences place a flush with a commit in the second slot, a flush
+with a cancel in the first slot, with a lead cancel and with a cancel in the
+second slot, commits and cancels beside two records while two ranges wait,
+with a flush in their cycle and in the cycle of an implicit commit, and lead
+events ahead of a nearly full window. Each directed sequence fails unless
+its case was reached. 6,000 cycles of random traffic
+follow, which mix records, commits, cancels, flushes and stalled credit.
+The run ends in one PASS or FAIL line, and a time-out fails.
+
+The test takes two facts from the window rather than from the
+specification. The flush acts in the cycle after ``rec_flush``, because the
+window registers it. The window can take the first slot of a pair and hold
+the second, which its ports do not show, so the slots taken in each cycle
+are read from its ``done`` signals and each one is checked against the
+rules. The test leaves out the stack checkpoints, the lane's stages around
+the window, resets in mid-traffic and the exact length of a wait. A commit
+behind two records in the cycle in which the first record commits the
+window implicitly, while a range is held, is not reached, because the
+window would then hold 257 records, so the second record waits for room
+instead. The test runs in the simulator only, not under the sign-off
+command.
+
+A cancel beside two records is never held back by the ranges. The
+specification makes only a commit wait, and the window and the test agree.
+
+Besides the window of b78299b, the test was run on copies of the window
+with one fault each, and it failed on all five: a cancel in the first slot that
+drops what a flush of its cycle committed (the error that was corrected by
+reading before the freeze), a commit behind two records that ignores a flush
+of its cycle, a lead commit that never waits, and the two window mutants
+that survive the top's mutant check (99, ``done[0]`` stuck at 1 in
+``clear[0]``, and 103, ``lead`` stuck at 0 in ``second_full``). Mutant 103
+is caught by the sequences of a lead event ahead of a nearly full window,
+and mutant 99 only by the random traffic.
+
+With the fix the following checks pass, on commit b78299b with this change.
+
+==============================================  ====================================  ==========
+check                                           result                                time
+==============================================  ====================================  ==========
+window unit test, seeds 1 to 8                  PASS                                  0.5 s each
+bench, twelve runs, top                         BENCH PASS                            66 s
+bench, lane                                     BENCH PASS                            87 s
+bench, merge                                    BENCH PASS                            73 s
+coverage, top                                   lines 98.99%, branches 98.88%         87 s
+mutants, top                                    29 of 30 caught, control 17 of 20     376 s
+mutants, lane                                   27 of 30 caught, control 19 of 20     330 s
+lane through global placement                   no flow error                         62 s
+equivalence, lane at global placement           equivalent                            18 s
+==============================================  ====================================  ==========
+
+Synthesis gives the lane 24,193 cells with the fix and estimates that it
+meets the clock by 1 ps. The routed lane has not been rebuilt since
+commit 67d9438, so its signed-off timing does not include this change.
+
+The window's three cases leave the pending list, since the unit test
+reaches and checks them. The top-level bench still places no flush on a
+given cycle of a lane, and its window counts stay at zero for them.
