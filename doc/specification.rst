@@ -233,6 +233,9 @@ second record itself commits the window implicitly.
   not yet left. A commit packet that would start a third waits until the
   oldest range has left, which can only happen when flushes and commit
   packets alternate within the unsent records.
+  A commit packet that the window takes second in the cycle of a flush also
+  waits while one range is held, even where the flush joins that range, so
+  in that case it waits one cycle longer than the rule needs.
 
 Speculation is all or nothing. Every record counts as speculative from its
 window write to the next commit packet or implicit commit, and the
