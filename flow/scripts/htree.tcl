@@ -183,8 +183,12 @@ while {[side_count $groups $taps west] != [side_count $groups $taps east]} {
   lassign [dict get $groups $largest] side members direction
   set ordered [lsort -real -index 0 [lmap iterm $members { list [lindex [iterm_point $iterm] 0] $iterm }]]
   set half [expr {[llength $ordered] / 2}]
+  set part 2
+  while {[dict exists $groups ${largest}_$part]} {
+    incr part
+  }
   dict set groups $largest [list $side [lmap entry [lrange $ordered 0 [expr {$half - 1}]] { lindex $entry 1 }] $direction]
-  dict set groups ${largest}_2 [list $side [lmap entry [lrange $ordered $half end] { lindex $entry 1 }] $direction]
+  dict set groups ${largest}_$part [list $side [lmap entry [lrange $ordered $half end] { lindex $entry 1 }] $direction]
 }
 
 dict for {region group} $groups {
@@ -204,7 +208,8 @@ foreach side {west east} {
 }
 
 # nets: the port to the root, the trunk to both level-1 buffers
-foreach iterm [$clock_net getITerms] {
+set clock_sinks [$clock_net getITerms]
+foreach iterm $clock_sinks {
   $iterm disconnect
 }
 [$root findITerm A] connect $clock_net
@@ -258,6 +263,14 @@ dict for {region group} $groups {
   foreach iterm $members {
     dict lappend ::htree_group_pins $region {*}[registers_behind $iterm]
   }
+}
+
+# every pin that the port drove must hang on the tree now
+set lost [lmap iterm $clock_sinks {
+  expr {[$iterm getNet] eq "NULL" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}]
+if {[llength $lost]} {
+  error "htree: [llength $lost] clock pins left on no net: [lrange $lost 0 9]"
 }
 
 # a clock gate's own cell is weak, so a buffer of the tree's family stands right after it, and the
