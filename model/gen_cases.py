@@ -322,7 +322,25 @@ def case_returns(protocol):
         rounds = [lane, n - 1 - lane, 3, n + lane if n + lane < 32 else lane, 7 % n, 0, 1, 2, n - 1, 4, 5, 6]
         return_rounds(stream, rounds, 4)
         streams.append(stream)
+    atom_section(streams, (0, 3), 1600)
     return dict(streams=streams)
+
+
+def atom_section(streams, busy, beats):
+    # Two lanes send two records in every beat, which fills the four slots
+    # of each output beat. A cycle in which the merge passes over one of
+    # them costs that lane two records, and once the lane's buffers are
+    # full its input stalls.
+    start = align_lanes(streams, 0)
+    for lane in busy:
+        stream = streams[lane]
+        while stream.beat < start + beats:
+            if (stream.beat - start) % 32 == 31:
+                stream.commit()
+            stream.atoms([1, 0])
+            stream.align()
+        stream.commit()
+    align_lanes(streams, 0)
 
 
 def case_staggered(protocol):

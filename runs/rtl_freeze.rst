@@ -204,3 +204,38 @@ commit 67d9438, so its signed-off timing does not include this change.
 The window's three cases leave the pending list, since the unit test
 reaches and checks them. The top-level bench still places no flush on a
 given cycle of a lane, and its window counts stay at zero for them.
+
+Merge grant loop and the hold run's history section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the hold run gained its history section (commit e9323d9), the merge's
+mutant check caught 25 of 30 in the 'all' draw, one below the
+specification's limit of 85%. The lost mutant is 0, bit 1 of
+``lane + 2'd1`` stuck at 0 in the merge's rotating grant loop
+(``tdu_merge_order.sv``, line 165). The first adder of the unrolled loop is
+affected, so the loop passes over lane 3 when ``first_lane`` is 1 and over
+lane 0 when it is 2. No record is lost or reordered, and the merge only
+loses slots. At commit 67d9438 the hold run caught it because the hold then
+ended without a flush (``no flush requested in the hold case``). The
+history section requests flushes of its own, and ``IRQ_STATUS`` bit 9 is
+sticky, so that check no longer tells the two apart.
+
+The returns run now ends with 1,600 beats in which lanes 0 and 3 each send
+two atom records per beat, with a commit every 32 beats, while lanes 1
+and 2 pad. This fills the four slots of every output beat, so any cycle in
+which the grant loop passes over a busy lane holds up its input once the
+merge FIFO and the lane's buffers are full. The run's throughput check then
+fails. Copies of the merge with the fault in the loop's first and second
+adders were run on both versions of the case. A copy with the fault in the
+third adder was not built in time and is not checked.
+
+==========================  ======================================  ======================================
+copy of the merge           returns before                          returns after
+==========================  ======================================  ======================================
+no fault                    1,000 beats per 1000 cycles, 0 stalls   1,000 beats per 1000 cycles, 0 stalls
+first adder (mutant 0)      1,000, 0 stalls, BENCH PASS             858, 225 stalls, BENCH FAIL
+second adder                1,000, 0 stalls, BENCH PASS             607, 887 stalls, BENCH FAIL
+==========================  ======================================  ======================================
+
+The section makes the returns run 2,670 cycles long instead of 1,050 and
+adds 0.2 s of simulation. The hold run keeps its history section unchanged.
