@@ -239,3 +239,22 @@ second adder                1,000, 0 stalls, BENCH PASS             607, 887 sta
 
 The section makes the returns run 2,670 cycles long instead of 1,050 and
 adds 0.2 s of simulation. The hold run keeps its history section unchanged.
+
+With the longer returns run the sign-off command's mutant check gives the
+following counts. The counts before are those of commit ea5920f.
+
+=====================================  ========================  ========================  =========
+check                                  before                    after                     time
+=====================================  ========================  ========================  =========
+mutants, merge                         25 of 30, control 16/20   26 of 30, control 16/20   305 s
+mutants, lane                          27 of 30, control 19/20   27 of 30, control 19/20   290 s
+mutants, top                           28 of 30, control 17/20   28 of 30, control 17/20   684 s
+coverage, top                          not rerun                 lines 98.99%, branches    125 s
+                                                                 98.88%
+=====================================  ========================  ========================  =========
+
+Mutant 0 is now caught by the returns run. The merge's other survivors
+(1, 2, 8 and 13) are unchanged. The top's two survivors (12 and 28, both in
+lane 2's parser) also survive at commit ea5920f without this change.
+Mutant 12 was proven equivalent in an earlier run and is counted as a
+survivor now, which accounts for the top's 28 in place of 29.
