@@ -5,7 +5,8 @@ The plan of Finfoot-TDU was reviewed against its requirements before design
 work, and again after the first specification. Each row gives a failing case
 that was shown on the plan, its severity, the fix now in the specification,
 and the test or run that covers it, with its result on the design as it
-stands. A row whose run is planned has no result yet.
+stands. The results are those of the closing ``make signoff`` at commit
+626a026 (``runs/signoff_closing.rst``) unless a row names another run.
 
 First review
 ------------
@@ -40,14 +41,14 @@ R7    medium    An exception in every slot starves            A configuration ac
                 configuration writes of the vector table,     cycle, and the 64-bit entry is written in
                 and a lookup between the two word writes      one cycle from a held low word.
                 returns a torn entry.
-R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 49.7 ps of
-                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 28.0 ps at FF over 36,902
-                reaches 107 ps.                                                                             registers, insertion 406.3 ps at SS.
+R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 68.2 ps of
+                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 61.0 ps at FF over every
+                reaches 107 ps.                                                                             register, insertion 423.6 ps at SS.
 R9    medium    Utilization without macros under-sizes the    Utilization counts cells, taps and macros     Utilization script on each routed partition:
-                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 54.3%, merge 52.1%, equal to the sign-
-                                                                                                            off figure.
+                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 54.4%, merge 52.1%.
 R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
-                arrives 32 ps early at FF.                    buffers and matched wire.                     8.1 ps at SS, 6.9 ps at TT and 6.4 ps at FF.
+                arrives 32 ps early at FF.                    buffers and matched wire.                     11.5 ps at SS, 9.0 ps at TT and 7.7 ps at
+                                                                                                            FF.
 R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, top
                 and feeding a partition over all its straps   its access enable, and each partition's drop  1.65% on VDD and 1.52% on VSS with its bumps
                 hides the strap drop.                         is computed with the top's feed points.       43.2 um apart and M8 and M9 straps every
@@ -55,15 +56,15 @@ R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper 
                                                                                                             and a partition's is 2.25%, at the merge.
 R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro column is split into two     Pin-side and fresh global-route script on
                 slots on the merge's east edge.               pairs with a gap for the buses.               the routed merge: pins on their sides, no
-                                                                                                            overflow. At the top the merge abstract's
-                                                                                                            opening past each signal pin lets a top wire
-                                                                                                            short two merge pins (LVS, rec0_data[67] and
-                                                                                                            [81]), which is open.
-R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.17%, merge
-                inputs reach 15% of its cell area.            latencies.                                    0.31%, top 10.58% of cell area, over its
-                                                                                                            limit and open, after the ports' rebudget
-                                                                                                            moved hold repair from the partitions to the
-                                                                                                            top.
+                                                                                                            overflow. The merge abstract draws each pin
+                                                                                                            with its own wire and the merge's metal
+                                                                                                            around it, and the top's routing and LVS
+                                                                                                            pass (``merge_abstract.rst``).
+R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.42%, merge
+                inputs reach 15% of its cell area.            latencies.                                    0.31%, top 8.00% of cell area, 0.96% over
+                                                                                                            the whole design, with HB cells for hold
+                                                                                                            repair and scan stitched by clock gate at
+                                                                                                            the top (``top_hold_buffers.rst``).
 ====  ========  ============================================  ============================================  ============================================
 
 Second review
@@ -91,7 +92,7 @@ S5    medium    The asynchronously asserted core reset gates  One ordinary regis
                 trc_ready and cap_tvalid at any moment in     synchronizer, and every port gate and         assertion that no transfer completes in
                 the cycle, inside the neighbours' setup       synchronous reset uses its output.            reset.
                 windows.
-S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 49.5 ps at SS in
+S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 51.8 ps at SS in
                 first synthesis, which widens the stack's     select, and the lane grows to 112.32 um.      sign-off; bench runs returns and cancel
                 top-of-stack select to 32 ways and halves                                                   pass.
                 each context's stack.
@@ -108,7 +109,7 @@ counts from the clock port, so that about 430 ps of hold delay would be
 needed on every trace input. The port budgets count from the mean clock
 arrival at the registers, so the input hold margin is the skew between the
 input registers and that mean. The routed top meets hold at the fast corner
-with 14.2 ps to spare on its own and in flat timing, trace inputs
+with 12.1 ps to spare in flat timing of the routed hierarchy, trace inputs
 included.
 
 Row S6 is a change of the architecture after the first synthesis, reviewed

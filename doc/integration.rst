@@ -101,7 +101,7 @@ at 1.
 
 The figures come from flat timing of the routed hierarchy (``make
 top-flat``) and from the tap report (``make top-taps``), both on the layouts
-of commit 67d9438. Insertion is the latest rising arrival at a register from
+of the closing sign-off run at commit 626a026. Insertion is the latest rising arrival at a register from
 the ``core_clk`` pin, and skew the spread of arrivals over all 36,902
 ``core_clk`` registers of the hierarchy, both with the constraints' derates.
 The taps are the H-tree's ends: the four lane clock pins, the merge's clock
@@ -109,11 +109,11 @@ pin, and the inputs of the buffers that feed the top's register groups and
 its two clock gates.
 
 =============================  ==========  ==========  ==========  ==========
-figure (commit 67d9438)        SS          TT          FF          limit
+figure (commit 626a026)        SS          TT          FF          limit
 =============================  ==========  ==========  ==========  ==========
-insertion, pin to register     406.3 ps    not timed   239.8 ps    600 ps
-skew across the hierarchy      49.7 ps     not timed   28.0 ps     100 ps
-H-tree tap spread              8.1 ps      6.9 ps      6.4 ps      20 ps
+insertion, pin to register     423.6 ps    not timed   275.3 ps    600 ps
+skew across the hierarchy      68.2 ps     not timed   61.0 ps     100 ps
+H-tree tap spread              11.5 ps     9.0 ps      7.7 ps      20 ps
 =============================  ==========  ==========  ==========  ==========
 
 Resets
@@ -264,8 +264,8 @@ merge port group                                   dir   func max   shift max  m
 
 The budgets were not rebudgeted a second time. Where a partition output
 sees less outside delay at FF than its minimum assumes, the path is left to
-flat hold timing of the whole hierarchy, which passes at commit 67d9438 with
-the worst hold slack of 14.2 ps at FF. Every partition output is
+flat hold timing of the whole hierarchy, which passes at commit 626a026 with
+the worst hold slack of 12.1 ps at FF. Every partition output is
 sized for a 15 fF load, the top wire across a channel, and every input is
 driven by a ``BUFx4_ASAP7_75t_R`` in the partition constraints.
 
@@ -284,16 +284,16 @@ The specification's limit of 3% static drop per rail is shared out between
 the levels, because their drops add: 2% for the top and 1% for each
 partition. The sum is taken at each partition's nodes in the top's analysis
 plus that partition's own worst drop (``make top-drop``). All figures rest
-on the power of the testbench's workload at TT, 89.6 mW for the whole block,
+on the power of the testbench's workload at TT, 88.7 mW for the whole block,
 with 2 mW added for each SRAM macro.
 
 ==============================  ==========  ==========  ==========
-static drop (commit 67d9438)    VDD         VSS         limit
+static drop (commit 626a026)    VDD         VSS         limit
 ==============================  ==========  ==========  ==========
 top alone                       1.65%       1.52%       2%
 lane alone                      0.59%       0.62%       1%
 merge alone                     0.60%       0.72%       1%
-top and lane                    2.19%       1.93%       3%
+top and lane                    2.17%       1.91%       3%
 top and merge                   2.25%       2.24%       3%
 ==============================  ==========  ==========  ==========
 
@@ -307,7 +307,7 @@ and chains 0 and 1 continue through the merge's two chains. Chain 8 holds the
 ASAP7's scan flip-flop has only an inverted output, so a chain may invert
 its data. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high. The lengths are those that the scan-shift simulation
-traced and shifted through the routed netlists of commit 67d9438
+traced and shifted through the routed netlists of commit 626a026
 (``make scan-shift-top``).
 
 =======  ==========  =========================================  ==========  ==========

@@ -57,6 +57,9 @@ top, sign-off 4    sign-off         +103.1      0          +16.4       --       
 top, HB anywhere   routed           -105.4      -105.4     +12.2       --             17,845       0      326.6 x 250.6 um
 top, HB for hold   routed           +92.5       0          +12.0       --             17,015       0      326.6 x 250.6 um
 top, hold fixes    routed           +111.9      0          +4.0        --             13,263       0      326.6 x 250.6 um
+lane, closing      sign-off         0 (+51.8)   0          +16.6       35 edges       28,566       0      54.4%
+merge, closing     sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
+top, closing       sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -81,3 +84,5 @@ Their outlines are derived in ``partition_outlines.rst``, and their runs are rec
 ``partition_clock_tree.rst``, ``partition_routing.rst`` and ``signoff_partitions.rst``.
 The last three top rows are the attempts on the top's hold buffer share, from the netlist and
 partition views of commit 67d9438, recorded in ``top_hold_buffers.rst``; their overflow was not counted.
+The closing rows come from one ``make signoff`` in a clean clone of commit 626a026, recorded in
+``signoff_closing.rst``; the lane's overflow there is that of the check's fresh global route.

@@ -3,18 +3,18 @@ tdu_lane,bench_cycles,8674
 tdu_lane,bench_lane_beats_per_kcycle,1000
 tdu_lane,bench_measure_end_ns,8864
 tdu_lane,bench_measure_start_ns,5780
-tdu_lane,cell_area_um2,5039.53
+tdu_lane,cell_area_um2,5053.24
 tdu_lane,core_area_um2,12374.3
 tdu_lane,die_area_um2,12615.8
 tdu_lane,excepted_endpoints,0
 tdu_lane,exceptions,2
-tdu_lane,hold_slack_ns,0.017613
+tdu_lane,hold_slack_ns,0.016606
 tdu_lane,period_ns,1.176
-tdu_lane,power_mw,14.3687
-tdu_lane,setup_slack_ns,0.049468
-tdu_lane,synth_cells,24171
+tdu_lane,power_mw,14.1751
+tdu_lane,setup_slack_ns,0.051817
+tdu_lane,synth_cells,24189
 tdu_lane,timed_endpoints,29684
-tdu_lane,wire_length_um,368625
+tdu_lane,wire_length_um,379296
 tdu_merge,bench_cycles,8674
 tdu_merge,bench_lane_beats_per_kcycle,1000
 tdu_merge,bench_measure_end_ns,8864
@@ -35,16 +35,16 @@ tdu_top,bench_cycles,8674
 tdu_top,bench_lane_beats_per_kcycle,1000
 tdu_top,bench_measure_end_ns,8864
 tdu_top,bench_measure_start_ns,5780
-tdu_top,cell_area_um2,2049.23
+tdu_top,cell_area_um2,1917.85
 tdu_top,core_area_um2,81654.5
 tdu_top,die_area_um2,81830.9
 tdu_top,excepted_endpoints,340
 tdu_top,exceptions,8
-tdu_top,hold_slack_ns,0.016394
+tdu_top,hold_slack_ns,0.022513
 tdu_top,max_delays_ns,1.176
 tdu_top,period_ns,1.176
-tdu_top,power_mw,89.6364
-tdu_top,setup_slack_ns,0.103141
-tdu_top,synth_cells,6463
+tdu_top,power_mw,88.7399
+tdu_top,setup_slack_ns,0.104013
+tdu_top,synth_cells,6461
 tdu_top,timed_endpoints,11077
-tdu_top,wire_length_um,256130
+tdu_top,wire_length_um,218575
