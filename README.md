@@ -15,8 +15,9 @@ Every own script of that run passes except one: the lane's fresh global
 route leaves 35 gcell edges one track over their adjusted capacity, while
 its detailed route is clean. The design is therefore not yet signed off by
 the project's own rule, which asks for both, and that item stays open
-below. No release run (`signoff run --release`) has been made yet, so
-release 1.0 is not declared. The lane's throughput is 1000 slots per 1,000
+below. The release runs (`signoff run --release`) of the lane and the
+merge passed on the same build, with their planted faults caught; the
+top's has not been made, so release 1.0 is not declared. The lane's throughput is 1000 slots per 1,000
 cycles.
 
 ## Levels
@@ -77,8 +78,8 @@ are estimates.
   `runs/lane_global_route.rst`; the count moves between 1 and 35 with
   small changes of the netlist.
 - Release 1.0: `make handoff` builds every view (`doc/integration.rst`),
-  but the release runs with `--release`, which also replay the planted
-  faults of `runs/checks_on_faults.rst`, have not been made.
+  and the lane's and the merge's release runs pass, with their planted
+  faults caught; the top's release run has not been made.
 - Mutant survivors: the merge keeps four (`runs/rtl_freeze.rst`), the
   lane three and the top one, above the limits.
 
