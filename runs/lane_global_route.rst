@@ -270,3 +270,46 @@ window's cells and a lower M6 adjustment over the macros alone were not tried. T
 fails with 3 edges, and this is the third attempt that missed it, so the row stays in the pending
 file with the figure of 6e6cb92. No trial was taken past the global route, so no timing,
 utilization or share figure of this section is new.
+
+Clock gates split by location
+-----------------------------
+
+The closing build at 626a026 left 35 edges in the check's fresh global route, 30 of them horizontal
+edges in the lane's middle (x = 43 to 60 um, y = 63 to 79 um). Of the 568 net crossings that the
+check's report lists on those edges, 91 were clock nets, and 54 of them were the first nets of gated
+trees (``clknet_0_*``). The window x = 43 to 60 um, y = 60 to 80 um held 114 clock buffers and the
+clock gates of the per-context registers. Each of the 96 registers of a context (stack top entry,
+stack second entry and last address, 32 contexts) has its own clock gate, and its 48 bits are
+placed beside their select logic across most of the lane::
+
+    57.0 71.3 sinks 48 x 8.7..106.9 y 17.0..107.5 u_record.u_stack.g_entry\[0\].u_top_gate.u_icg
+    55.8 72.4 sinks 48 x 13.6..98.0 y 31.6..99.9  u_record.g_last\[9\].u_last_gate.u_icg
+    45.1 65.1 sinks 48 x 21.6..81.8 y 4.3..106.9  u_record.u_stack.g_entry\[0\].u_second_gate.u_icg
+
+The placer puts each gate at the middle of its registers, so every gated tree started in the lane's
+middle and its first net crossed the lane from there. A script in the clock tree stage's first hook
+cloned each gate whose registers spanned more than 40 um (half-perimeter), halving its registers at
+the median across the longer side until each group was within that span or under 16 registers, and
+put each clone at the middle of its group, with the gate's clock, enable and scan enable. It split
+102 of the 104 gates that drive no SRAM and added 317 clones. The trial was taken from the placed
+database of the closing build through the flow's global route.
+
+==========================================  =================  =================
+Figure                                      Closing build      Gates split
+==========================================  =================  =================
+Clock buffers                               693                774
+Clock wire at the tree                      45,229 um          40,899 um
+Flow's global route, wire length            457,998 um         477,849 um
+Flow's global route, edges over capacity    30                 16
+Fresh global route, edges over capacity     35                 32
+Clock nets among the crossings              91 of 568          43 of 490
+Setup slack at the flow's global route      +41.9 ps           +25.5 ps
+==========================================  =================  =================
+
+The clock's share of the crowded edges halved, but the edges moved to the column at x = 60 to 66 um
+and to bank 1's east end, and the wire length grew by 4%, since each enable and the scan enable now
+reach four gates across the lane. Demand rose on every horizontal layer (M4 from 56.1% to 58.1%,
+M6 from 49.6% to 52.6%). Setup at the global route lost 16 ps on the enables to the far clones. The
+split was not kept and the scripts are unchanged. This is the fourth attempt that missed the check,
+so the row stays in the pending file with the closing build's figure of 35 edges. Horizontal demand
+in the middle (M4 at 56% over the whole lane) is the limit that all four attempts met.

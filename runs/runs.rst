@@ -60,6 +60,7 @@ top, hold fixes    routed           +111.9      0          +4.0        --       
 lane, closing      sign-off         0 (+51.8)   0          +16.6       35 edges       28,566       0      54.4%
 merge, closing     sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
 top, closing       sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
+lane, split gates  global route     0 (+25.5)   0          --          16 edges       --           --     --
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -79,7 +80,8 @@ the detailed route clears.
 The partitions' routed rows give hold at the fast corner and the overflow at the end of the flow's
 own global route; the sign-off rows give the sign-off command's figures.
 The lane's bank channel blockage, the removed pin-swap setting, the strip along its pin edge and
-the trials of other bank arrangements are recorded in ``lane_global_route.rst``.
+the trials of other bank arrangements and of split clock gates are recorded in
+``lane_global_route.rst``.
 Their outlines are derived in ``partition_outlines.rst``, and their runs are recorded in
 ``partition_clock_tree.rst``, ``partition_routing.rst`` and ``signoff_partitions.rst``.
 The last three top rows are the attempts on the top's hold buffer share, from the netlist and
