@@ -105,7 +105,8 @@ Every one was caught, and each command passed on the clean copy::
     PASS  faults       3 of 3 items passed, 7 s
     PASS  faults       1 of 1 items passed, 5 s
 
-The level's own configuration was not run with ``--release``, since a release runs every check.
+The levels' own configurations were later run with ``--release`` on the closing build of release
+1.0, where all twelve were caught again (``release_1_0.rst``).
 The build folder of that trial was under the 3 GB above which signoff copies only the files that a
 run or a fault's ``needs`` names, so those lists were not put to the test.
 No fault was planted for the M4 to M5 vias of the first table, whose ``PSM-0069`` the stack fault

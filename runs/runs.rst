@@ -88,3 +88,5 @@ The last three top rows are the attempts on the top's hold buffer share, from th
 partition views of commit 67d9438, recorded in ``top_hold_buffers.rst``; their overflow was not counted.
 The closing rows come from one ``make signoff`` in a clean clone of commit 626a026, recorded in
 ``signoff_closing.rst``; the lane's overflow there is that of the check's fresh global route.
+The release runs of each level on that build, which make it release 1.0, are recorded in
+``release_1_0.rst``.

@@ -9,16 +9,16 @@ and one hardened merge (`tdu_merge`), with 24 SRAM macros in all.
 
 ![The top level, routed](runs/tdu_top.png)
 
-One `make signoff` in a clean checkout of commit 626a026 gave SIGNOFF PASS
-at `tdu_lane`, `tdu_merge` and `tdu_top` (`runs/signoff_closing.rst`).
-Every own script of that run passes except one: the lane's fresh global
-route leaves 35 gcell edges one track over their adjusted capacity, while
-its detailed route is clean. The design is therefore not yet signed off by
-the project's own rule, which asks for both, and that item stays open
-below. The release runs (`signoff run --release`) of the lane and the
-merge passed on the same build, with their planted faults caught; the
-top's has not been made, so release 1.0 is not declared. The lane's throughput is 1000 slots per 1,000
-cycles.
+Release 1.0 is commit 626a026. One `make signoff` in a clean checkout of
+that commit gave SIGNOFF PASS at `tdu_lane`, `tdu_merge` and `tdu_top`
+(`runs/signoff_closing.rst`), and the release runs (`signoff run
+--release`) of all three levels on the same build passed with every
+planted fault caught (`runs/release_1_0.rst`). Every own script of that
+run passes except one: the lane's fresh global route leaves 35 gcell
+edges one track over their adjusted capacity, while its detailed route is
+clean. The design is therefore not signed off by the project's own rule,
+which asks for both, and that item stays open below. The lane's
+throughput is 1000 slots per 1,000 cycles.
 
 ## Levels
 
@@ -74,14 +74,14 @@ are estimates.
   gcell edges one track over capacity in a fresh global route of the
   routed lane, most in its middle where the stack's select, decode and
   window logic meet and four over window bank 1, where only M6 crosses
-  the macro. The detailed route is clean. Three attempts are recorded in
+  the macro. The detailed route is clean. Four attempts are recorded in
   `runs/lane_global_route.rst`; the count moves between 1 and 35 with
   small changes of the netlist.
-- Release 1.0: `make handoff` builds every view (`doc/integration.rst`),
-  and the lane's and the merge's release runs pass, with their planted
-  faults caught; the top's release run has not been made.
-- Mutant survivors: the merge keeps four (`runs/rtl_freeze.rst`), the
-  lane three and the top one, above the limits.
+- Mutant survivors, with every score above its limit: the merge keeps four
+  (`runs/rtl_freeze.rst`), the lane three, and the top one in the 'all'
+  draw. The top's release run drew a further control survivor, 96
+  (`reset_held` of lane 1 stuck at 1), which did not survive the closing
+  run.
 
 ## Documents
 
