@@ -322,8 +322,66 @@ def case_returns(protocol):
         rounds = [lane, n - 1 - lane, 3, n + lane if n + lane < 32 else lane, 7 % n, 0, 1, 2, n - 1, 4, 5, 6]
         return_rounds(stream, rounds, 4)
         streams.append(stream)
+    align_lanes(streams, 64)
+    cancelled_hold_section(streams)
+    stamp_rate_section(streams, 1400)
     atom_section(streams, (0, 3), 1600)
     return dict(streams=streams)
+
+
+def stamp_rate_section(streams, beats):
+    # Lane 0 puts a timestamp in every other beat and lane 3 sends two atoms
+    # a beat, so the output is full at four records a cycle while lane 0's
+    # timestamps leave at the highest rate the merge allows. A cycle in which
+    # lane 3 waits after one of them costs it two records that it never makes
+    # up, so its input stalls once its buffers are full.
+    start = align_lanes(streams, 0)
+    fast, other = streams[0], streams[3]
+    time = fast.decoder.time
+    while fast.beat < start + beats:
+        offset = fast.beat - start
+        if offset % 2 == 0:
+            time += 2 * TIME_PER_BEAT
+            fast.timestamp(time)
+            fast.atoms([1])
+        else:
+            fast.atoms([0, 1])
+            if offset % 32 == 31:
+                fast.commit()
+        fast.align()
+    fast.commit()
+    while other.beat < start + beats:
+        if (other.beat - start) % 32 == 31:
+            other.commit()
+        other.atoms([1, 0])
+        other.align()
+    other.commit()
+    align_lanes(streams, 8)
+
+
+HOLD_CANCEL_BEATS = 16
+
+
+def cancelled_hold_section(streams):
+    # Lane 1 holds a speculative timestamp that a cancel removes 16 beats
+    # later, while lane 0's newer records wait behind it and the other lanes
+    # are quiet. The cancel reaches the window before 16 stalled cycles can
+    # have passed, so no flush may commit the timestamp first.
+    start = align_lanes(streams, 0)
+    holder, waiting = streams[1], streams[0]
+    waiting.timestamp(waiting.decoder.time + 0x40)
+    waiting.commit()
+    waiting.align()
+    for _ in range(HOLD_CANCEL_BEATS + 24):
+        waiting.branch(waiting.decoder.last[waiting.decoder.context] + 0x10)
+        waiting.commit()
+        waiting.align()
+    pad_to(holder, start + 6)
+    holder.timestamp(holder.decoder.time + 0x100)
+    holder.align()
+    holder.pads(8 * (HOLD_CANCEL_BEATS - 1))
+    holder.cancel()
+    align_lanes(streams, 8)
 
 
 def atom_section(streams, busy, beats):
@@ -773,6 +831,74 @@ def history_section(streams, marks):
     holder.commit()
 
 
+HOLD_BEATS = 80
+
+# lane 2's timestamps of the history section leave one every two cycles, so
+# the merge is still busy with them well after their beats
+HISTORY_DRAIN_BEATS = 400
+QUEUE_TIME = 0x1000_0000_0000
+FAR_TIME = 0x2000_0000_0000
+
+
+def filler(stream, end):
+    # one record a beat at the lane's own time, which keeps records leaving
+    while stream.beat < end:
+        stream.branch(stream.decoder.last[stream.decoder.context] + 0x8)
+        stream.commit()
+        stream.align()
+
+
+def queue_pair_section(streams):
+    # Lane 1 brings its count of timestamps to 3 modulo 16 and then holds two
+    # speculative ones, which later reach the merge as one record pair and
+    # take the entries 3 and 4 of its time queue. Lane 0's timestamp lies
+    # between the two and waits behind the hold, so it must leave after the
+    # first of the pair and before the second.
+    queue, other, steady = streams[1], streams[0], streams[2]
+    start = align_lanes(streams, 16)
+    kind = queue.protocol.kind["timestamp"]
+    time = QUEUE_TIME
+    while True:
+        queue.timestamp(time)
+        queue.atoms([1])
+        queue.commit()
+        queue.align()
+        stamps = sum(1 for record in queue.decoder.committed if record.value >> 60 == kind)
+        if stamps % 16 == 3 and stamps >= 19:
+            break
+        time += 1
+    pad_to(queue, start + 40)
+    queue.timestamp(time + 1)
+    queue.timestamp(time + 3)
+    pad_to(other, start + 44)
+    other.timestamp(time + 2)
+    other.commit()
+    filler(steady, start + 44 + HOLD_BEATS)
+    pad_to(queue, start + 40 + HOLD_BEATS)
+    queue.commit()
+    align_lanes(streams, 16)
+
+
+def far_time_section(streams):
+    # Lane 3 moves to a time with bit 45 set. Lane 1 then holds a speculative
+    # timestamp just below it, after sending one that differs from lane 3's
+    # time in bits 47:40 alone, and lane 3's records must wait for the hold to
+    # end while lane 2's older records keep leaving.
+    far, queue, steady = streams[3], streams[1], streams[2]
+    start = align_lanes(streams, 0)
+    far.timestamp(FAR_TIME)
+    far.commit()
+    held = start + 24
+    pad_to(queue, held)
+    queue.timestamp(FAR_TIME - 1)
+    filler(steady, held + HOLD_BEATS + 70)
+    pad_to(far, held + 40)
+    filler(far, held + 40 + HOLD_BEATS)
+    pad_to(queue, held + HOLD_BEATS + 70)
+    queue.commit()
+    align_lanes(streams, 16)
+
+
 def case_hold(protocol):
     # Lane 1 holds a speculative timestamp from hold_start to hold_end. The
     # other lanes go on at lane times no later than its last sent one, so
@@ -852,6 +978,9 @@ def case_hold(protocol):
         streams.append(stream)
 
     history_section(streams, marks)
+    align_lanes(streams, HISTORY_DRAIN_BEATS)
+    queue_pair_section(streams)
+    far_time_section(streams)
     align_lanes(streams, 8)
 
     # Flushes move the lane's implicit commits away from the model's, so in

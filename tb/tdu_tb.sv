@@ -812,6 +812,15 @@ module tdu_tb;
     trace.stop_at = trace.MAX_BEATS;
   endtask
 
+  // merge counters cleared once releases have been counted
+  task automatic check_merge_clear(input string what);
+    ahb.write(ADDR_MERGE_CLEAR, 32'h1);
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_RECORDS + 16'(4 * k), 32'h0, $sformatf("%s: RECORDS %0d after MERGE_CLEAR", what, k));
+    ahb.check(ADDR_RELEASES, 32'h0, $sformatf("%s: RELEASES after MERGE_CLEAR", what));
+    ahb.check(ADDR_FLUSHES, 32'h0, $sformatf("%s: FLUSHES after MERGE_CLEAR", what));
+  endtask
+
   task automatic run_case();
     int lane_counts [4];
     logic [31:0] ctrl_start;
@@ -896,6 +905,8 @@ module tdu_tb;
       if (test_name == "staggered" && status[9:8] != 2'b00)
         fail($sformatf("IRQ_STATUS %08h, a flush or release in a case whose timestamps rise and are committed at once",
                        status));
+      if (test_name == "restart")
+        check_merge_clear(test_name);
     end
   endtask
 
