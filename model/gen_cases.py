@@ -325,8 +325,52 @@ def case_returns(protocol):
     align_lanes(streams, 64)
     cancelled_hold_section(streams)
     stamp_rate_section(streams, 1400)
+    align_lanes(streams, 0)
+    refill_section(streams[0], 40)
     atom_section(streams, (0, 3), 1600)
-    return dict(streams=streams)
+
+    # entries that the bench reads back in traffic
+    table = vector_table(random.Random(3100), 4, 0x0700_0000_0000)
+    return dict(streams=streams, tables=[table, None, None, None],
+                config=vector_writes([table]) + [(CTRL, CTRL_RESET)])
+
+
+def refill_section(stream, rounds):
+    # A context takes two calls, and the return of the second meets the
+    # early read of another context's return, which takes the port from its
+    # refill. The next return of the first context comes behind a push that
+    # finds a write waiting, so no early read can serve it, and it takes the
+    # first call's entry from the top register without a stall. Each round
+    # moves the roles on by one context.
+    n = stream.protocol.contexts
+    for number in range(rounds):
+        first, early, waiting, pushed = [(number + role) % n for role in range(4)]
+        stream.context(early)
+        stream.call()
+        stream.call()
+        stream.context(waiting)
+        stream.call()
+        stream.call()
+        stream.commit()
+        stream.cancel()
+
+        stream.align()
+        stream.context(first)
+        stream.call()
+        stream.call()
+        stream.ret()
+        stream.context(early)
+        stream.ret()
+
+        stream.align()
+        stream.context(pushed)
+        stream.call()
+        stream.context(waiting)
+        stream.ret()
+        stream.call()
+        stream.context(first)
+        stream.ret()
+    stream.commit()
 
 
 def stamp_rate_section(streams, beats):
@@ -414,6 +458,13 @@ def case_staggered(protocol):
             # more than 32 speculative timestamps, which a cancel removes
             for number in range(34):
                 stream.timestamp(0x2000_0040_0000 + number)
+            stream.cancel()
+            # a timestamp beside a commit, cancelled once the window has
+            # stood idle, after which nothing holds the other lanes back
+            stream.align()
+            stream.commit()
+            stream.timestamp(0x2000_0040_0030)
+            stream.pad_beats(4)
             stream.cancel()
             first += interval
         stamps = stamp_schedule(first, interval, 1180)
@@ -519,6 +570,18 @@ def case_specfull(protocol):
         stream.commit()
         fill_speculative(stream, window)
         stream.commit()
+
+    # A commit ahead of two atoms of one packet, with the window two records
+    # short of full, leaves both atoms speculative, and the cancel behind
+    # them removes them.
+    fill_speculative(stream, window - 2)
+    assert len(stream.decoder.speculative) == window - 2
+    stream.align()
+    stream.commit()
+    stream.atoms([1, 0])
+    stream.cancel()
+    stream.atoms([0, 1])
+    stream.commit()
     streams.append(stream)
 
     return dict(streams=streams)

@@ -821,6 +821,51 @@ module tdu_tb;
     ahb.check(ADDR_FLUSHES, 32'h0, $sformatf("%s: FLUSHES after MERGE_CLEAR", what));
   endtask
 
+  // A vector-table read takes its lane's decode for one cycle. Ahead of the
+  // measurement window of the returns run the trace runs at full rate, and
+  // the vector entries of the setup are read back until the window starts,
+  // so the trace may stall for at most one cycle a read. The lane never
+  // makes up those cycles, so once the trace has stalled the lane has no
+  // slot in hand, and a single cycle lost in the window stalls the trace.
+  localparam int TRAFFIC_READS_MIN = 4;
+
+  // beats that one read and the stall behind it may take, so that no read
+  // reaches into the window
+  localparam int TRAFFIC_READ_BEATS = 64;
+
+  function automatic bit written_vectors(input logic [47:0] writes [MAX_WRITES], input int count);
+    for (int i = 0; i < count; i++)
+      if (writes[i][47:32] >= ADDR_VECTORS)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic read_vectors_in_traffic();
+    int reads;
+    int stalls_before;
+    int stalls;
+    if (!written_vectors(setup_writes, counts[5])) begin
+      fail("no vector entry in the setup to read in traffic");
+      return;
+    end
+    stalls_before = trace.stalls;
+    reads = 0;
+    while (trace.accepted + TRAFFIC_READ_BEATS < trace.window_first)
+      for (int i = 0; i < counts[5] && trace.accepted + TRAFFIC_READ_BEATS < trace.window_first; i++)
+        if (setup_writes[i][47:32] >= ADDR_VECTORS) begin
+          ahb.check(setup_writes[i][47:32], setup_writes[i][31:0], "vector entry read in traffic");
+          reads++;
+        end
+    stalls = trace.stalls - stalls_before;
+    $display("vector-table reads in traffic %0d, trace stalls %0d", reads, stalls);
+    if (reads < TRAFFIC_READS_MIN)
+      fail($sformatf("%0d vector-table reads while the trace ran, expected at least %0d", reads, TRAFFIC_READS_MIN));
+    if (stalls > reads)
+      fail($sformatf("trace stalled in %0d cycles during %0d vector-table reads, at most one a read", stalls, reads));
+    if (stalls == 0)
+      fail($sformatf("trace never stalled during %0d vector-table reads, so the window would hide lost cycles", reads));
+  endtask
+
   task automatic run_case();
     int lane_counts [4];
     logic [31:0] ctrl_start;
@@ -872,6 +917,8 @@ module tdu_tb;
       wait_accepted(counts[0] / 4);
       check_counters_live();
     end
+    if (test_name == "returns")
+      read_vectors_in_traffic();
 
     wait_for_end();
 
