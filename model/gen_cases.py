@@ -849,9 +849,47 @@ def case_restart(protocol):
         stepped = sum(1 << lane for lane in episode["lanes"])
         steps += [close, opened, stepped, releases] + drained + [len(stream.decoder.committed) for stream in streams]
 
+    pairs, beat = paired_section(protocol, streams, beat + 4)
+    beat += 4
     for stream in streams:
         pad_to(stream, beat)
-    return dict(streams=streams, steps=steps)
+    return dict(streams=streams, steps=steps, pairs=pairs)
+
+
+def paired_section(protocol, streams, beat):
+    # Lanes 0 and 2, then lanes 1 and 3, get the same bytes in the same
+    # beats while the other pair sends pads. Each of these beats ends its
+    # slot with a commit that ends inside the slot, behind a packet that
+    # gives records, and the trace pauses after it. The parser then takes
+    # the commit with no next slot in the input buffer.
+    commit = bytes([protocol.commit])
+    pad = bytes(1)
+    shapes = [
+        [bytes([0x83]), commit],
+        [bytes([0x85]), commit],
+        [bytes([BRANCH_BASE + 1, 0x5C]), commit],
+        [bytes([protocol.context, 3]), commit],
+        [bytes([BRANCH_BASE + 6, 0x10, 0x32, 0x54, 0x76, 0x98, 0x0A]), commit],
+        [pad, pad, pad, pad, pad, bytes([BRANCH_BASE + 1, 0x24]), commit],
+        [pad, pad, bytes([0x86]), commit, pad],
+    ]
+    pairs = []
+    for lanes in ((0, 2), (1, 3)):
+        for shape in shapes:
+            before = [len(stream.decoder.committed) for stream in streams]
+            for stream in streams:
+                pad_to(stream, beat)
+            for lane in lanes:
+                stream = streams[lane]
+                for packet in shape:
+                    if packet == pad:
+                        stream.pads(1)
+                    else:
+                        stream.put(packet)
+                assert stream.beat == beat or len(stream.data) == 8 * (beat + 1), "packet left its slot"
+            pairs += [beat, (1 << lanes[0]) | (1 << lanes[1])] + before
+            beat += 1
+    return pairs, beat
 
 
 HISTORY_TIME = 0x10100
@@ -1341,6 +1379,8 @@ def write_case(protocol, folder, case):
     write_lines(folder / "config_mid.hex", [f"{address:04x}{data:08x}" for address, data in config_mid])
     if "steps" in case:
         write_lines(folder / "steps.hex", [f"{value:08x}" for value in case["steps"]])
+    if "pairs" in case:
+        write_lines(folder / "pairs.hex", [f"{value:08x}" for value in case["pairs"]])
     return beats, expected, alternates, decoders
 
 

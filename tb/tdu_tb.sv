@@ -812,6 +812,50 @@ module tdu_tb;
     trace.stop_at = trace.MAX_BEATS;
   endtask
 
+  // pairs.hex gives for each paired beat its number, the mask of the two
+  // lanes that get the same bytes in it, and the records of each lane
+  // before it. The trace pauses after each paired beat until every record
+  // ahead of the next one has arrived, so each paired slot is parsed with no
+  // later slot in its lane's input buffer.
+  localparam int PAIR_FIELDS = 6;
+  localparam int PAIRED_BEATS = 14;
+
+  task automatic run_paired_beats();
+    logic [31:0] pairs [PAIR_FIELDS * PAIRED_BEATS];
+    int checks_before;
+
+    $readmemh({case_dir, "/pairs.hex"}, pairs);
+    checks_before = capture.paired_checks;
+    for (int p = 0; p < PAIRED_BEATS; p++) begin
+      int base;
+      bit reached;
+      base = PAIR_FIELDS * p;
+
+      // every earlier record out, then the paired beat alone
+      trace.stop_at = pairs[base];
+      wait_accepted(pairs[base]);
+      do begin
+        @(posedge core_late);
+        reached = 1;
+        for (int k = 0; k < 4; k++)
+          if (capture.next_record[k] < int'(pairs[base + 2 + k]))
+            reached = 0;
+      end while (!reached);
+      wait_core(SETTLE_CYCLES);
+      capture.paired_lanes = pairs[base + 1][3:0];
+      trace.stop_at = pairs[base] + 1;
+      wait_accepted(pairs[base] + 1);
+    end
+
+    while (!capture.all_arrived())
+      @(posedge core_late);
+    wait_core(SETTLE_CYCLES);
+    capture.paired_lanes = '0;
+    trace.stop_at = trace.MAX_BEATS;
+    if (capture.paired_checks - checks_before < PAIRED_BEATS)
+      fail($sformatf("%0d capture beats from %0d paired beats", capture.paired_checks - checks_before, PAIRED_BEATS));
+  endtask
+
   // merge counters cleared once releases have been counted
   task automatic check_merge_clear(input string what);
     ahb.write(ADDR_MERGE_CLEAR, 32'h1);
@@ -905,6 +949,7 @@ module tdu_tb;
     // traffic
     if (test_name == "restart") begin
       run_restart_episodes();
+      run_paired_beats();
     end else if (test_name == "slotmap" && counts[6] == 0) begin
       wait_accepted(counts[0] / 3);
       ahb.write(ADDR_CTRL, ctrl_end);

@@ -53,6 +53,10 @@ module tdu_tb_capture (
   bit order_enabled;
   int order_checks;
 
+  // two lanes given the same bytes in the same beats, while the others are quiet
+  logic [3:0] paired_lanes;
+  int paired_checks;
+
   // output state
   int cycle;
   int failures;
@@ -91,6 +95,8 @@ module tdu_tb_capture (
     for (int i = 0; i < OUTPUT_DEPTH; i++)
       accepted_ring[i] = 0;
     lane_enable = '0;
+    paired_lanes = '0;
+    paired_checks = 0;
     order_enabled = 0;
     order_checks = 0;
     cycle = 0;
@@ -392,6 +398,29 @@ module tdu_tb_capture (
       if (slot_stamp[s])
         lane_time[lane] = wanted[55:0];
       slot_time[s] = lane_time[lane];
+    end
+
+    // Every lane is the same block and gets its slot through the same
+    // register stages. With no timestamp in any window or FIFO no lane holds
+    // another back, and a beat has room for two records from each of two
+    // lanes. Two lanes that get the same bytes in the same beats, while the
+    // others are quiet, must therefore have as many records in every beat.
+    if ($countones(paired_lanes) == 2) begin
+      int first;
+      int second;
+      first = -1;
+      second = -1;
+      for (int k = 0; k < 4; k++)
+        if (paired_lanes[k]) begin
+          if (first < 0)
+            first = k;
+          else
+            second = k;
+        end
+      paired_checks++;
+      if (in_beat[first] != in_beat[second])
+        fail($sformatf("records in one beat: lane %0d %0d, lane %0d %0d, after the same bytes in both lanes",
+                       first, in_beat[first], second, in_beat[second]));
     end
 
     // records of this beat no longer count as held
