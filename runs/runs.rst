@@ -90,3 +90,5 @@ The closing rows come from one ``make signoff`` in a clean clone of commit 626a0
 ``signoff_closing.rst``; the lane's overflow there is that of the check's fresh global route.
 The release runs of each level on that build, which make it release 1.0, are recorded in
 ``release_1_0.rst``.
+The bench sections written after the release for the surviving mutants, and the mutant counts
+before and after, are recorded in ``mutant_survivors.rst``.

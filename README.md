@@ -77,11 +77,13 @@ are estimates.
   the macro. The detailed route is clean. Four attempts are recorded in
   `runs/lane_global_route.rst`; the count moves between 1 and 35 with
   small changes of the netlist.
-- Mutant survivors, with every score above its limit: the merge keeps four
-  (`runs/rtl_freeze.rst`), the lane three, and the top one in the 'all'
-  draw. The top's release run drew a further control survivor, 96
-  (`reset_held` of lane 1 stuck at 1), which did not survive the closing
-  run.
+- Mutant survivors, with every score above its limit. After the release
+  the bench gained sections for the survivors of the release runs, and
+  at commit f006681 the mutant check catches 29 of 30 and 19 of 20 in the
+  lane, 29 of 30 and 18 of 20 in the merge, and 30 of 30 and 19 of 20 in
+  the top. The six that stay (lane 6 and 108, merge 2, 98 and 102, top
+  96) are listed with their reasons in `runs/mutant_survivors.rst`; none
+  of those reasons is proven.
 
 ## Documents
 
