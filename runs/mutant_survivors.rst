@@ -124,7 +124,7 @@ What was not run
 
 The gate-level runs of the bench (the sign-off command's ``gatesim``) were not part of these runs.
 The merge's stall counter (102) would be caught only by a cancel that reaches the merge between
-the 15th and the 16th stalled cycle of the first hold after a reset.
+the 15th and the 16th stalled cycle of a hold that begins after a reset, before any record has left.
 The ports show a flush only through the records that such a cancel no longer removes, and placing
 the cancel in that cycle rests on pipeline latencies that the specification does not give, so no
 such test was written.
