@@ -119,10 +119,32 @@ top      96      The decode's registered stack push and pop of lane 1 lose their
                  and no port accepts a transfer then.
 =======  ======  ============================================================================================
 
+Sign-off with the new bench
+---------------------------
+
+One ``make signoff`` was run in a fresh clone of commit 50d517a, with an empty build folder, at the
+Makefile's four threads, beside the mutant runs and a CI run (1 h 55 min of wall time).
+The RTL and the flow are those of release 1.0, and every level was rebuilt to the same figures
+(lane setup +51.8 ps, merge +109.1 ps, top +104.0 ps, top hold +22.5 ps, 88.74 mW).
+It ended as the release build did::
+
+    SIGNOFF PASS tdu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tdu_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tdu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    20 passed, 1 failed
+
+The step that failed is again the lane's fresh global route (35 gcell edges).
+On that build, with the bench of commit dd01278 (which adds the paired beats), the bench and its
+gate-level runs were repeated at each level with ``--only design,bench,gatesim``::
+
+    PASS  gatesim      24 of 24 items passed, 307 s      (tdu_lane)
+    PASS  gatesim      24 of 24 items passed, 231 s      (tdu_merge)
+    PASS  gatesim      24 of 24 items passed, 143 s      (tdu_top)
+
 What was not run
 ----------------
 
-The gate-level runs of the bench (the sign-off command's ``gatesim``) were not part of these runs.
+The release runs (``--release``) were not repeated with the new bench.
 The merge's stall counter (102) would be caught only by a cancel that reaches the merge between
 the 15th and the 16th stalled cycle of a hold that begins after a reset, before any record has left.
 The ports show a flush only through the records that such a cancel no longer removes, and placing
