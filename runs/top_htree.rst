@@ -158,6 +158,7 @@ three, and the report lists all thirteen taps::
       south_east_gates.2 u_capture_out.u_out_gate.u_icg/CLK        144.6
       south_west   htree_tap_south_west/A                    149.0
       west         htree_tap_west/A                          154.8
+    PASS taps SS: spread 11.5 ps, limit 20.0 ps
     PASS taps TT: spread 9.0 ps, limit 20.0 ps
     PASS taps FF: spread 7.7 ps, limit 20.0 ps
 
