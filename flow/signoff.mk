@@ -16,14 +16,25 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Each level's static drop results are kept in build/drop/LEVEL/ir for the drop summed across the
+# levels (top-drop): a sign-off run empties its own folder, and a copy of the project made by a
+# planted fault carries none of the sign-off folders' files. A missing result fails the step.
+keep_drop = status=$$?; rm -rf build/drop/$(1) && mkdir -p build/drop/$(1)/ir && \
+	cp $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,build/signoff/$(1)/ir/$(file)) \
+	build/drop/$(1)/ir/ || status=1; exit $$status
+
+# the same from a build whose sign-off folders are already written
+keep-drop-%:
+	true; $(call keep_drop,$*)
+
 signoff-lane:
-	signoff run signoff/tdu_lane.toml --record --out build/signoff/tdu_lane
+	signoff run signoff/tdu_lane.toml --record --out build/signoff/tdu_lane; $(call keep_drop,tdu_lane)
 
 signoff-merge:
-	signoff run signoff/tdu_merge.toml --record --out build/signoff/tdu_merge
+	signoff run signoff/tdu_merge.toml --record --out build/signoff/tdu_merge; $(call keep_drop,tdu_merge)
 
 signoff-top:
-	signoff run signoff/tdu_top.toml --record --out build/signoff/tdu_top
+	signoff run signoff/tdu_top.toml --record --out build/signoff/tdu_top; $(call keep_drop,tdu_top)
 
 # hold buffers over the whole design, each level counted once a copy, from the levels' own checks
 hold-total:

@@ -225,10 +225,10 @@ release = true
 
 [[fault]]
 name = "lane_drop_raised"
-build = "grep -q '^Worstcase IR drop: ' build/signoff/tdu_lane/ir/VDD.log && sed -i 's/^Worstcase IR drop: .*/Worstcase IR drop: 1.20e-02 V/' build/signoff/tdu_lane/ir/VDD.log"
+build = "grep -q '^Worstcase IR drop: ' build/drop/tdu_lane/ir/VDD.log && sed -i 's/^Worstcase IR drop: .*/Worstcase IR drop: 1.20e-02 V/' build/drop/tdu_lane/ir/VDD.log"
 command = "make --no-print-directory top-drop"
 says = "FAIL drop across levels"
-needs = ["build/signoff/tdu_top/ir/VDD.log", "build/signoff/tdu_top/ir/VDD.voltage.csv", "build/signoff/tdu_top/ir/VSS.voltage.csv", "build/signoff/tdu_lane/ir/VDD.log", "build/signoff/tdu_lane/ir/VSS.log", "build/signoff/tdu_merge/ir/VDD.log", "build/signoff/tdu_merge/ir/VSS.log"]
+needs = ["build/drop/tdu_top/ir/VDD.log", "build/drop/tdu_top/ir/VDD.voltage.csv", "build/drop/tdu_top/ir/VSS.voltage.csv", "build/drop/tdu_lane/ir/VDD.log", "build/drop/tdu_lane/ir/VSS.log", "build/drop/tdu_merge/ir/VDD.log", "build/drop/tdu_merge/ir/VSS.log"]
 release = true
 
 [[fault]]

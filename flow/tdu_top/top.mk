@@ -99,10 +99,10 @@ top-budgets:
 	test -s $(budget_dir)/proposal.txt
 
 # static drop across the levels, the top's at each partition plus the partition's own, per rail,
-# from every level's whole sign-off run
+# from every level's whole sign-off run, as its signoff-LEVEL step keeps them in build/drop
 top-drop:
-	python3 scripts/check_ir_levels.py build/signoff/tdu_top --block 'u_lane*=build/signoff/tdu_lane' \
-	--block u_merge=build/signoff/tdu_merge
+	python3 scripts/check_ir_levels.py build/drop/tdu_top --block 'u_lane*=build/drop/tdu_lane' \
+	--block u_merge=build/drop/tdu_merge
 
 # the top's layout picture
 top-picture: runs/tdu_top.png
