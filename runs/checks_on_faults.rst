@@ -234,9 +234,36 @@ caught, and each command passed on the clean copy::
     PASS  faults       3 of 3 items passed, 37 s
 
 The levels' own configurations were not run with ``--release``, which is a whole sign-off.
-The drop fault reads ``build/signoff/tdu_top/ir``, which a release run of the top writes itself,
-and the build's own sign-off report of the top lists ``ir`` ahead of ``faults``.
-In the trials it read the copied results of the build, so whether a release run sees its own
-drop results there is unchecked.
+
+Faults rehearsed on a whole build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the release runs, the faults of each level were run again in the same way, on the build of
+the third clean ``make signoff`` toward release 1.1 (commit 49dcef4, ``closing_1_1.rst``).
+The drop fault then failed on the clean copy::
+
+    ERROR faults       8 of 9 items passed, 179 s
+            error lane_drop_raised: the command fails without the fault: make: *** [flow/tdu_top/top.mk:104: top-drop] Error 1
+
+``make top-drop`` read the levels' drop results from the sign-off folders
+(``build/signoff/LEVEL/ir``), and the copy of the project in which a fault is planted holds those
+folders without their files: ``VDD.log`` was not found, although its ``needs`` named it.
+In the earlier trials the drop fault was caught on copied results, and why that copy held them
+and this one did not was not found out.
+Each level's sign-off step in ``make signoff`` (``signoff-lane``, ``signoff-merge``,
+``signoff-top``) now copies the four drop results of its run (``VDD.log``, ``VSS.log`` and both
+voltage maps) into ``build/drop/LEVEL/ir`` after the run, and fails if one is missing.
+``make top-drop`` and the fault read them there (commit 842e706), and ``make keep-drop-LEVEL``
+copies them from a build whose sign-off folders are already written.
+On the same build, with that change applied, the drop across the levels gave the figures of the
+run (worst sum 2.25%, on VDD of the merge), and the faults of all three levels were caught, each
+command passing on the clean copy::
+
+    PASS  faults       9 of 9 items passed, 189 s      (tdu_top)
+    PASS  faults       9 of 9 items passed, 138 s      (tdu_lane)
+    PASS  faults       3 of 3 items passed, 118 s      (tdu_merge)
+
+These used trial configurations, outside the repository, that include the level's faults without
+the release flag, as above.
 Only the lane's shift run has a fault. A swap of two flops within one chain keeps its length and
 polarity, which no shift test can see, and it was not tried.
