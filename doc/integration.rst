@@ -101,7 +101,7 @@ at 1.
 
 The figures come from flat timing of the routed hierarchy (``make
 top-flat``) and from the tap report (``make top-taps``), both on the layouts
-of the closing sign-off run at commit 626a026. Insertion is the latest rising arrival at a register from
+of the release 1.1 build at commit 842e706. Insertion is the latest rising arrival at a register from
 the ``core_clk`` pin, and skew the spread of arrivals over all 36,902
 ``core_clk`` registers of the hierarchy, both with the constraints' derates.
 The taps are the H-tree's ends: the four lane clock pins, the merge's clock
@@ -109,7 +109,7 @@ pin, and the inputs of the buffers that feed the top's register groups and
 its two clock gates.
 
 =============================  ==========  ==========  ==========  ==========
-figure (commit 626a026)        SS          TT          FF          limit
+figure (commit 842e706)        SS          TT          FF          limit
 =============================  ==========  ==========  ==========  ==========
 insertion, pin to register     423.6 ps    not timed   275.3 ps    600 ps
 skew across the hierarchy      68.2 ps     not timed   61.0 ps     100 ps
@@ -264,7 +264,7 @@ merge port group                                   dir   func max   shift max  m
 
 The budgets were not rebudgeted a second time. Where a partition output
 sees less outside delay at FF than its minimum assumes, the path is left to
-flat hold timing of the whole hierarchy, which passes at commit 626a026 with
+flat hold timing of the whole hierarchy, which passes at commit 842e706 with
 the worst hold slack of 12.1 ps at FF. Every partition output is
 sized for a 15 fF load, the top wire across a channel, and every input is
 driven by a ``BUFx4_ASAP7_75t_R`` in the partition constraints.
@@ -288,7 +288,7 @@ on the power of the testbench's workload at TT, 88.7 mW for the whole block,
 with 2 mW added for each SRAM macro.
 
 ==============================  ==========  ==========  ==========
-static drop (commit 626a026)    VDD         VSS         limit
+static drop (commit 842e706)    VDD         VSS         limit
 ==============================  ==========  ==========  ==========
 top alone                       1.65%       1.52%       2%
 lane alone                      0.59%       0.62%       1%
@@ -307,7 +307,7 @@ and chains 0 and 1 continue through the merge's two chains. Chain 8 holds the
 ASAP7's scan flip-flop has only an inverted output, so a chain may invert
 its data. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high. The lengths are those that the scan-shift simulation
-traced and shifted through the routed netlists of commit 626a026
+traced and shifted through the routed netlists of commit 842e706
 (``make scan-shift-top``).
 
 =======  ==========  =========================================  ==========  ==========

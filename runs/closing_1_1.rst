@@ -127,6 +127,8 @@ What is open
 - Release 1.1. ``signoff run signoff/NAME.toml --release`` was not run at any level on this build,
   so the nine faults added in this job have been seen to fail only through ``--only faults`` on
   trial configurations (``checks_on_faults.rst``), and ``make handoff`` was not run on it.
+  Release 1.1 was made afterwards from a fourth clean run, at commit 842e706
+  (``release_1_1.rst``).
 - The lane's global route, 35 edges, with six attempts recorded in ``lane_global_route.rst``.
   The M3 grid of the sixth needs macro vias that meet M4.W.3 before it can be tried again.
 - CI (``.ci/run`` in a fresh clone with an empty home) passed at commit f185ac2 while this run was

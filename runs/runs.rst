@@ -71,6 +71,9 @@ top, M3 lane       sign-off         +67.0       0          +21.9       --       
 lane, closing 3    sign-off         0 (+51.8)   0          +16.6       35 edges       28,566       0      54.4%
 merge, closing 3   sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
 top, closing 3     sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
+lane, 1.1 build    sign-off         0 (+51.8)   0          +16.6       35 edges       28,566       0      54.4%
+merge, 1.1 build   sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
+top, 1.1 build     sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -112,3 +115,6 @@ the grid went back to the release's; the three runs are recorded in ``closing_1_
 The damaged inputs on which the tap report, flat timing, the drop across levels, scan shift and the
 four-state reset run were seen to fail are recorded in ``checks_on_faults.rst``, and the placement
 pictures and the lane's congestion maps in ``pictures.rst``.
+The rows of the 1.1 build come from one ``make signoff`` in a clean clone of commit 842e706, whose release
+runs make it release 1.1 (``release_1_1.rst``); the faults were first rehearsed on the build of
+the third closing run (``checks_on_faults.rst``).

@@ -9,26 +9,25 @@ and one hardened merge (`tdu_merge`), with 24 SRAM macros in all.
 
 ![The top level, routed](runs/tdu_top.png)
 
-Release 1.0 is commit 626a026. One `make signoff` in a clean checkout of
-that commit gave SIGNOFF PASS at `tdu_lane`, `tdu_merge` and `tdu_top`
-(`runs/signoff_closing.rst`), and the release runs (`signoff run
---release`) of all three levels on the same build passed with every
-planted fault caught (`runs/release_1_0.rst`). Every own script of that
-run passes except one: the lane's fresh global route leaves 35 gcell
-edges one track over their adjusted capacity, while its detailed route is
-clean. The design is therefore not signed off by the project's own rule,
-which asks for both, and that item stays open below. The lane's
-throughput is 1000 slots per 1,000 cycles.
+Release 1.1 is commit 842e706. One `make signoff` in a clean checkout of
+that commit gave SIGNOFF PASS at `tdu_lane`, `tdu_merge` and `tdu_top`, and
+the release runs (`signoff run --release`) of all three levels on the same
+build passed with every planted fault caught (`runs/release_1_1.rst`).
+Every own script of that run passes except one: the lane's fresh global
+route leaves 35 gcell edges one track over their adjusted capacity, while
+its detailed route is clean. The design is therefore not signed off by the
+project's own rule, which asks for both, and that item stays open below.
+The lane's throughput is 1000 slots per 1,000 cycles.
 
-Since the release the project's own checks have planted faults of their
-own, the bench settles more mutant survivors, and two further attempts on
-the lane's global route are recorded. One of them, upright grid straps on
-M3, cleared the lane's middle but failed the top's DRC and was taken out.
-Three clean `make signoff` runs were made toward a release 1.1, which was
-not made (`runs/closing_1_1.rst`); the last, at commit 49dcef4, rebuilt the
-release's layouts and gave SIGNOFF PASS at every level, with the same
-figures as the release and every own script passing but the lane's
-global route.
+Release 1.1 keeps the layouts of release 1.0 (commit 626a026, recorded in
+`runs/release_1_0.rst`), which stays buildable from its commit. It adds
+planted faults that show the tap report, flat timing, the drop across the
+levels, scan shift and the four-state reset run failing on damaged inputs
+(`runs/checks_on_faults.rst`), bench sections and proofs for the mutant
+survivors (`runs/mutant_survivors.rst`), placement pictures and congestion
+maps (`runs/pictures.rst`), and two further attempts on the lane's global
+route. One of them, upright grid straps on M3, cleared the lane's middle
+but failed the top's DRC and was taken out (`runs/closing_1_1.rst`).
 
 ## Levels
 
@@ -49,10 +48,10 @@ after the first synthesis, which gave 16,627 lane cells against the planned
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` in a clean checkout at
-commit 626a026 (`runs/signoff_closing.rst`). The third closing run at
-commit 49dcef4 (`runs/closing_1_1.rst`) gave each of them again, apart from
-the mutant scores, which come from that run.
+Every figure below comes from the build of release 1.1, one `make signoff`
+in a clean checkout at commit 842e706 (`runs/release_1_1.rst`). Apart from
+the mutant scores, each equals that of release 1.0
+(`runs/signoff_closing.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -91,8 +90,6 @@ are estimates.
   The best, upright straps on M3, read 4 edges with a clean detailed
   route and a lane that signs off alone, but its macro vias broke the
   DRC rule M4.W.3 at the top, so the release's grid was restored.
-- Release 1.1: not made. The release runs of the three levels on one
-  clean build remain (`runs/closing_1_1.rst`).
 - Mutant survivors, with every score above its limit: lane 6 and 108,
   merge 2 and 98, and top 96. Merge 102 is caught since the interface
   description states the cycle of the first flush after a reset. Top 12,
