@@ -253,3 +253,16 @@ column before comes from the run at f006681, which has the same RTL and bench as
 The gate-level runs of the bench (``--only gatesim``) and the release runs were not repeated
 with the flush holds, and the proofs of lane 108, lane 6 and top 96 at the top's scope with the
 register path of the configuration master were not attempted.
+
+Release 1.1
+-----------
+
+The build of release 1.1 (commit 842e706, ``release_1_1.rst``) drew the same survivors in its own
+sign-off runs: lane 6 and 108, merge 2 and 98, and top 96, with top 12 proved equal by the
+command itself this time. In the top's release run the command's proof of mutant 12 had no answer
+again, so it was counted as a survivor there (29 of 30). Every score stays above its limit.
+
+Top 96 was put to the equivalence checker once more on that build's draw, with the settings above
+and a budget of 2,700 s, over twice the first. It ran out of time without an answer
+(``tools/README.rst``, Mutant proofs), so it stays a survivor with the reason of the table above.
+Lane 6 was not tried again.
