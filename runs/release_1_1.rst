@@ -129,3 +129,6 @@ leaves 35 gcell edges one track over their adjusted capacity while its detailed 
 Six attempts are recorded in ``lane_global_route.rst``, and the item stays in the pending list.
 The survivors lane 6 and 108, merge 2 and 98 and top 96 stay, with the reasons of
 ``mutant_survivors.rst``; the proofs of lane 6 and top 96 had no answer.
+
+CI (``.ci/run`` in a fresh clone, with an empty home) passed at commit 11bf813, which records this
+release, with ``7 passed, 0 failed`` in 19 min 53 s.
