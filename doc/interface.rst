@@ -258,6 +258,6 @@ port              dir   width  function
 
 The configuration port is a level handshake. The top raises ``cfg_req``
 with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
-it sees ``cfg_ack``. It drops ``cfg_req`` in the next cycle and keeps it low
-for at least one cycle. A partition starts one access on each rising edge of
-``cfg_req``.
+it sees ``cfg_ack``. The top registers ``cfg_ack``, so ``cfg_req`` is low at
+the partition two cycles after ``cfg_ack`` and stays low for at least one
+cycle. A partition starts one access on each rising edge of ``cfg_req``.

@@ -266,3 +266,52 @@ Top 96 was put to the equivalence checker once more on that build's draw, with t
 and a budget of 2,700 s, over twice the first. It ran out of time without an answer
 (``tools/README.rst``, Mutant proofs), so it stays a survivor with the reason of the table above.
 Lane 6 was not tried again.
+
+Configuration-port testbenches
+------------------------------
+
+The interface description (Partition ports) says that a partition starts one access on each
+rising edge of ``cfg_req``, and that ``cfg_ack`` is a one-cycle acknowledge. The top's bench
+cannot observe a partition port: a checker bound into the partitions from the bench was refused
+by the sign-off command, which counts it as reaching inside the design
+(``fail bench/inside: 2 places where the bench reaches inside the design``). Each partition
+therefore has a second testbench (``tb/tdu_lane_cfg_tb.sv``, ``tb/tdu_merge_cfg_tb.sv``, an
+``[[extra_bench]]`` of its sign-off configuration) that holds the partition alone as ``dut`` and
+drives its configuration port as the top's configuration master does
+(``tb/tdu_tb_cfg_master.sv``). A checker on the port (``tb/tdu_tb_cfg_port.sv``) holds the
+handshake to that text: an acknowledge must answer a rising edge of ``cfg_req`` seen before it,
+it lasts one cycle, and the request and its fields stay stable until it comes. A reset ends the
+open access, and only an acknowledge already on its way may follow in the first two cycles of the
+reset. The lane testbench writes and reads back vector entries, and gives resets of one and two
+cycles that start in each of the first cycles of a read. The merge testbench reads and clears the
+merge counters on an idle merge.
+
+Mutant 108 (the vector table's response register without its reset) then gives an acknowledge
+after a one-cycle reset with no access open, and mutant 2 (the merge register block's request
+edge detector held in reset) answers the first request twice::
+
+    108,control,caught,tdu_lane_cfg_tb.test=config,"rtl/tdu_vector_table.sv:86: reset_held stuck at 1 in 'if (rst) begin', in the logic of u_vector_table.respond"
+    2,all,caught,tdu_merge_cfg_tb.test=config,"rtl/tdu_merge_regs.sv:34: rst stuck at 1 as the condition of 'if (rst) begin', in the logic of u_regs.request_seen"
+
+with ``cfg_ack with no access open`` and ``cfg_ack high for a second cycle``. Before the mutant
+runs, both faults were planted by hand in copies of the RTL, and each testbench failed with these
+messages, while it passes on the RTL as it is.
+
+The top's reset synchronizer never gives the partitions a reset shorter than two cycles, so
+mutant 108 still cannot be reached from the top's pins. The command counts an extra testbench for
+coverage and mutants but not at a release, so a release run still lists both as survivors.
+
+=======  ==========================================  ===========================================
+level    before (bench of the top alone)             with the configuration-port testbench
+=======  ==========================================  ===========================================
+lane     29 of 30 (6), control 19 of 20 (108)        29 of 30 (6), control 20 of 20
+merge    29 of 30 (2), control 19 of 20 (98)         30 of 30, control 19 of 20 (98)
+=======  ==========================================  ===========================================
+
+The counts come from ``signoff run signoff/NAME.toml --only design,bench,coverage,mutants`` on the
+lane and the merge, one at a time, before and after the change. Coverage is unchanged (lane 98.2%
+of lines and 98.1% of branches, merge 100%). The gate-level runs of the new testbenches and the
+release runs were not made. The checker reads the top's master as dropping ``cfg_req`` two
+samples after ``cfg_ack`` at the partition port, one cycle later than the interface description's
+"in the next cycle" if that is counted at the partition. The top registers ``cfg_ack`` before its
+master sees it, so the interface description now counts that cycle from the top's register.

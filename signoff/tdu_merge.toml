@@ -224,6 +224,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement and again by clock leaf after the tree; with scan_en low each flop takes its functional input"
 
+# configuration port of the merge alone, driven as the top drives it
+# The top's bench can't observe a partition port, and the top's reset synchronizer never gives a
+# one-cycle reset, so both are tested here.
+[[extra_bench]]
+top = "tdu_merge_cfg_tb"
+files = ["tb/tdu_tb_cfg_port.sv", "tb/tdu_tb_cfg_master.sv", "tb/tdu_merge_cfg_tb.sv"]
+plusargs = ["+test=config"]
+
 [power]
 workload = "test=workload"
 
