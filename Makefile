@@ -270,3 +270,4 @@ runs/tdu_lane_congestion_$(CONGESTION_TAG).png: $(CONGESTION_FROM)/5_1_grt.def $
 
 include flow/tdu_top/top.mk
 include flow/handoff.mk
+include eco/eco1.mk

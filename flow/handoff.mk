@@ -1,8 +1,10 @@
-# hand-off views of every level in build/handoff/<level>, after make signoff
+# hand-off views of every level in build/handoff/<level>, after make signoff; the top's come from
+# its build after ECO 1, the partitions' from their release builds
 HANDOFF_LEVELS = tdu_lane tdu_merge tdu_top
 HANDOFF_KINDS = .gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc
 handoff = build/handoff
 handoff_files = $(foreach level,$(2),$(handoff)/$(level)/$(level)$(1))
+handoff_build = $(if $(filter tdu_top,$(1)),tdu_top_eco1,$(1))
 
 .PHONY: handoff
 
@@ -16,26 +18,26 @@ $(call handoff_files,.gds,$(BLOCKS_tdu_top)): $(handoff)/%.gds: build/$$(notdir 
 	mkdir -p $(@D)
 	cp $< $@
 
-$(call handoff_files,.v,$(HANDOFF_LEVELS)): $(handoff)/%.v: build/$$(notdir $$*)/6_final.v
+$(call handoff_files,.v,$(HANDOFF_LEVELS)): $(handoff)/%.v: build/$$(call handoff_build,$$(notdir $$*))/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # the top's layout must hold each partition's own, which the flow merges in
-$(handoff)/tdu_top/tdu_top.gds: build/tdu_top/6_final.gds $(foreach block,$(BLOCKS_tdu_top),build/$(block)/6_final.gds) scripts/check_merged_gds.py
+$(handoff)/tdu_top/tdu_top.gds: build/tdu_top_eco1/6_final.gds $(foreach block,$(BLOCKS_tdu_top),build/$(block)/6_final.gds) scripts/check_merged_gds.py
 	mkdir -p $(@D)
 	python3 scripts/check_merged_gds.py $< $(foreach block,$(BLOCKS_tdu_top),$(block)=build/$(block)/6_final.gds)
 	cp $< $@
 
 # sign-off extracts each level once and gives every corner the same parasitics
-$(call handoff_files,_ss.spef,$(HANDOFF_LEVELS)): $(handoff)/%_ss.spef: build/signoff/$$(notdir $$*)/parasitics/SS.spef
+$(call handoff_files,_ss.spef,$(HANDOFF_LEVELS)): $(handoff)/%_ss.spef: build/signoff/$$(call handoff_build,$$(notdir $$*))/parasitics/SS.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(call handoff_files,_tt.spef,$(HANDOFF_LEVELS)): $(handoff)/%_tt.spef: build/signoff/$$(notdir $$*)/parasitics/TT.spef
+$(call handoff_files,_tt.spef,$(HANDOFF_LEVELS)): $(handoff)/%_tt.spef: build/signoff/$$(call handoff_build,$$(notdir $$*))/parasitics/TT.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(call handoff_files,_ff.spef,$(HANDOFF_LEVELS)): $(handoff)/%_ff.spef: build/signoff/$$(notdir $$*)/parasitics/FF.spef
+$(call handoff_files,_ff.spef,$(HANDOFF_LEVELS)): $(handoff)/%_ff.spef: build/signoff/$$(call handoff_build,$$(notdir $$*))/parasitics/FF.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -59,23 +61,23 @@ $(call handoff_files,_ff.lib,$(BLOCKS_tdu_top)): $(handoff)/%_ff.lib: build/$$(n
 # the top's own, one corner a session
 top_handoff = $(handoff)/tdu_top
 $(top_handoff)/tdu_top.lef $(top_handoff)/tdu_top_ss.lib $(top_handoff)/tdu_top_tt.lib $(top_handoff)/tdu_top_ff.lib &: \
-		build/tdu_top/6_final.odb build/tdu_top/6_final.spef flow/scripts/write_top_views.tcl constraints/tdu_top.sdc
+		build/tdu_top_eco1/6_final.odb build/tdu_top_eco1/6_final.spef flow/scripts/write_top_views.tcl constraints/tdu_top.sdc
 	mkdir -p $(top_handoff)
 	rm -f $(top_handoff)/tdu_top.lef $(top_handoff)/tdu_top_*.lib
-	$(foreach corner,slow typical fast,$(call flow,tdu_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_views.tcl \
-	RUN_LOG_NAME_STEM=handoff_views_$(corner) STAGE_ODB=$(CURDIR)/build/tdu_top/6_final.odb \
-	SPEF_FILE=$(CURDIR)/build/tdu_top/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc \
+	$(foreach corner,slow typical fast,$(call flow,tdu_top_eco1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_views.tcl \
+	RUN_LOG_NAME_STEM=handoff_views_$(corner) STAGE_ODB=$(CURDIR)/build/tdu_top_eco1/6_final.odb \
+	SPEF_FILE=$(CURDIR)/build/tdu_top_eco1/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc \
 	VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(top_handoff) && ) true
 	test -s $(top_handoff)/tdu_top.lef
 	$(foreach corner,ss tt ff,test -s $(top_handoff)/tdu_top_$(corner).lib && ) true
 
 # the constraints of each mode, resolved in a session of their own
-handoff_sdc = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl \
-	RUN_LOG_NAME_STEM=handoff_sdc_$(2) STAGE_ODB=$(CURDIR)/build/$(1)/6_final.odb \
-	SPEF_FILE=$(CURDIR)/build/$(1)/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/$(1).sdc \
+handoff_sdc = $(call flow,$(call handoff_build,$(1))) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl \
+	RUN_LOG_NAME_STEM=handoff_sdc_$(2) STAGE_ODB=$(CURDIR)/build/$(call handoff_build,$(1))/6_final.odb \
+	SPEF_FILE=$(CURDIR)/build/$(call handoff_build,$(1))/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/$(1).sdc \
 	SDC_MODE=$(2) SDC_FILE=$(CURDIR)/$(3)
-sdc_sources = build/$$(notdir $$*)/6_final.odb build/$$(notdir $$*)/6_final.spef constraints/$$(notdir $$*).sdc \
-	flow/scripts/write_mode_sdc.tcl
+sdc_sources = build/$$(call handoff_build,$$(notdir $$*))/6_final.odb build/$$(call handoff_build,$$(notdir $$*))/6_final.spef \
+	constraints/$$(notdir $$*).sdc flow/scripts/write_mode_sdc.tcl
 
 $(call handoff_files,_func.sdc,$(HANDOFF_LEVELS)): $(handoff)/%_func.sdc: $(sdc_sources)
 	mkdir -p $(@D)
