@@ -107,7 +107,8 @@ lies in the ``core_clk`` domain.
 =========================== ======== ============ ======================================
 address                     access   reset        contents
 =========================== ======== ============ ======================================
-0x0000 ID                   RO       0x54445501   identification
+0x0000 ID                   RO       0x54445502   identification, 0x54445501 before
+                                                  release 1.2
 0x0004 CTRL                 RW       0x0000E40F   bits 3:0 lane enables, bits 15:8 slot
                                                   map (lane k reads slot bits 9+2k:8+2k)
 0x0008 IRQ_STATUS           RW1C     0            see below
@@ -117,6 +118,9 @@ address                     access   reset        contents
                                                   trc_ready low
 0x0024 COUNT_CLEAR          WO       0            writing 1 to bit 0 clears BEATS and
                                                   STALLS
+0x0028 STALL_LIMIT          RW       0            bits 15:0 stall run length at which
+                                                  IRQ_STATUS bit 10 is set, 0 for never
+                                                  (ECO 1, from release 1.2)
 0x0030 + 4k RECORDS k       RO       0            records of lane k sent on the capture
                                                   output
 0x0040 RELEASES             RO       0            order releases of the merge
@@ -128,8 +132,9 @@ address                     access   reset        contents
 =========================== ======== ============ ======================================
 
 Unused bits read 0. Write-only registers read 0. Every other address in
-0x0000 to 0x1FFF that the table does not name (0x0048 among them), and every
-address from 0x2000 up, gives ERROR.
+0x0000 to 0x1FFF that the table does not name (0x002C and 0x0048 among them),
+and every address from 0x2000 up, gives ERROR. Before release 1.2, 0x0028 is
+not mapped either and gives ERROR.
 
 BEATS and STALLS count one cycle after the event, and the merge counts
 RECORDS where a record leaves the merge, ahead of the top's capture register
@@ -147,10 +152,27 @@ bit    event
 7:4    a record of lane k with the speculative-history flag left
 8      the merge released a record out of order
 9      the merge requested a flush
+10     a stall run reached STALL_LIMIT edges (ECO 1, from release 1.2)
 ====== =============================================================
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE,
 after a two-stage synchronizer into ``hclk``.
+
+Stall interrupt
+~~~~~~~~~~~~~~~
+
+ECO 1, from release 1.2, adds STALL_LIMIT and IRQ_STATUS bit 10, and ID
+changes to 0x54445502. A stalled edge is a rising ``core_clk`` edge at which
+``trc_valid`` is high and ``trc_ready`` is low at the pins while the core
+domain is out of reset, which is an edge that STALLS counts. A stall run is a
+sequence of consecutive stalled edges. With the first edge of a run counted
+as E1 and its L-th edge as EL, a run that reaches EL with L equal to
+STALL_LIMIT sets IRQ_STATUS bit 10 at edge E(L+2). A run of STALL_LIMIT - 1
+edges never sets it. Bit 10 is set at most once in a run, and never while
+STALL_LIMIT is 0. A run of more than 65,535 edges stays as long as any limit.
+Bits 31:16 of STALL_LIMIT are ignored on write. Bit 10 is enabled onto
+``irq`` by IRQ_ENABLE bit 10 and cleared by a write of 1, as the other bits
+are.
 
 Vector-table entries are written by a write of the low word, which is held,
 and then of the high word, which writes both words in one cycle. A read of
@@ -182,6 +204,38 @@ access in the first cycle after core reset is   served normally; the register ho
 released                                        reset value
 beat offered in the first core cycle after      accepted, as trc_ready is high at that
 core reset is released                          edge
+STALL_LIMIT write during a stall run            the run keeps its length, and the new
+                                                value is compared from the edge after the
+                                                write. If the run is already as long as
+                                                the new value and has not set bit 10, the
+                                                bit is set two edges after the write edge.
+                                                Writing 0 stops the bit for the rest of
+                                                the run unless a later write in the run
+                                                makes the limit reachable
+COUNT_CLEAR during a stall run                  STALLS reads 0 after the clear. The run
+                                                and bit 10 are not affected
+CTRL write during a stall run                   the run goes on while stalled edges go on
+                                                at the pins, and the write affects it
+                                                only through trc_ready
+write of 1 to bit 10 in the run that set it     the bit clears and is not set again in
+                                                that run
+bit 10 set and a write of 1 to it in one cycle  the bit stays set
+core reset alone during a stall run             the run ends, as edges in reset belong to
+                                                no run. STALL_LIMIT, IRQ_STATUS and
+                                                IRQ_ENABLE return to 0, so bit 10 stays
+                                                clear until STALL_LIMIT is written again.
+                                                After the reset a run counts from its
+                                                first stalled edge
+hresetn alone during a stall run                the core domain is not affected. The run
+                                                goes on, bit 10 is set at the same edge
+                                                as without the reset and STALL_LIMIT keeps
+                                                its value, unless a write to it had
+                                                already passed to the core domain when
+                                                hresetn fell, which completes there with
+                                                no response on the bus. ``irq`` is low
+                                                during hresetn and follows the pending
+                                                level again once the AHB-Lite side leaves
+                                                reset
 =============================================== ===========================================
 
 Commands in one lane's stream act in stream order, so a commit or cancel

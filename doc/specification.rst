@@ -418,6 +418,23 @@ status bits are sticky in ``core_clk`` and cleared by writing 1. Only the
 pending level, status AND enable, is synchronized to ``hclk`` and drives
 ``irq``.
 
+Stall interrupt
+~~~~~~~~~~~~~~~
+
+ECO 1, from release 1.2, adds an interrupt for a trace input that stays
+stalled. STALL_LIMIT (16 bits) sets the length of a stall run, counted in
+stalled core edges at the pins, at which IRQ_STATUS bit 10 is set. The run
+is taken from the same registered stall signal that STALLS counts, which is
+low in core reset. A 16-bit run counter is zero while that signal is low,
+counts up while it is high and holds at 0xFFFF. A hit is formed when the
+counter reaches STALL_LIMIT - 1 with a non-zero limit, in the cycle after
+the run's L-th edge, and a flag that clears with the run lets only the first
+hit of a run through. The hit passes the event register that the other
+interrupt events use, so bit 10 is set at edge E(L+2) of the run, E1 being
+its first stalled edge. The interface description (Finfoot-TDU interface,
+Registers, Stall interrupt) gives the outcome of writes, clears and resets
+that meet a run. ID reads 0x54445502 from release 1.2.
+
 Floorplan
 ---------
 

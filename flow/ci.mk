@@ -24,8 +24,9 @@ ci-bench:
 	signoff run signoff/tdu_lane.toml --only lock,design,bench --out $(CI_OUT)/tdu_lane
 	signoff run signoff/tdu_merge.toml --only lock,design,bench --out $(CI_OUT)/tdu_merge
 
-# the bench of ECO 1 on the patched copy of the sources
+# the model's tests and the bench of ECO 1 on the patched copy of the sources
 ci-eco1: eco1-src
+	python3 -m pytest -q $(eco1_src)/model
 	signoff run signoff/tdu_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/tdu_top_eco1
 
 # the top's early run needs no partition views, so its netlist is synthesized here with the
