@@ -121,3 +121,52 @@ review apart from its author's. The other changes that the specification makes t
 (the rec_hold and rec_flush ports, the reset register after each
 synchronizer, address reconstruction in L5) are the fixes of rows S2, S5
 and R1.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the trace-stall interrupt, specification section ECO 1)
+was reviewed before its patch was written, against the requirements and the
+specification, by a reviewer with no part in it. Every fault that the review
+showed is below, with its fix and the run that covers it. The runs are
+recorded in ``runs/eco1.rst``.
+
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+E1    high      Every site of the routed top is filled, so    Fillers and decaps in a box round the new     The ECO's placement legalizes every new cell
+                new cells legalized with every release cell   cells' target places are removed first, the   (check_placement clean), and sign-off's
+                held in place find no free site.              new cells are legalized with a displacement   placement and frozen checks pass with no
+                                                              limit, and the rows are filled again after    release cell moved.
+                                                              routing.
+E2    medium    Repair on the release's parasitics sees no    Repair runs on estimated wires of the         Sign-off's slack check on the ECO'd top's
+                wire on the new nets, such as the path from   touched nets, and the result is judged on     own extraction, in both modes at SS and FF,
+                the stall register in the west stage to the   the ECO'd top's own extraction; a second      and flat timing of the hierarchy.
+                run counter, and nothing acts on the real     round would repair what that shows.
+                figures.
+E3    medium    Repair may upsize a release cell that has no  Every release cell and every untouched net    The ECO's report counts release cells whose
+                free site beside it, which moves a neighbour  is marked do-not-touch during repair, so      master changed (none apart from fillers);
+                or overlaps it.                               only new cells are sized and only touched     sign-off's frozen check (cells_resized 0,
+                                                              nets are buffered.                            cells_moved 0).
+E4    medium    All new flip-flops on one leaf of the tree    Each new flip-flop goes to the nearest leaf   Sign-off's clocks check, the tap report and
+                would add about 17 fF to a frozen driver and  that already clocks the register block, with  flat insertion and skew on the ECO'd top.
+                shift slew, latency and hold on it.           at most four new loads a leaf.
+E5    medium    The goals (at most 600 cells added, 300       The frozen check counts no physical-only      Sign-off's goals on the ECO'd top.
+                removed) fail once the removed and new        cell, and the goals hold logic cells alone;
+                fillers are counted.                          the cone comparison's dry run (302 new, 120
+                                                              removed) sits within them.
+E6    medium    The plan has no bench or model patch, and a   The test patch in ``eco/`` carries the        The ECO's bench section in its sign-off run
+                bench written from the released interface     bench section and the model, and the ECO's    and in CI.
+                description fails on the patched design.      sign-off reads the patched copy.
+E7    low       The chain that takes the new flip-flops is    The new flip-flops go, nearest first, into    Scan shift through every chain of the ECO'd
+                not named, and stitching before placement     the chain link nearest to them after          top; the integration notes give the new
+                has no order; 37 inverting stages flip that   legalization, in a chain that does not pass   length and inversion.
+                chain's polarity.                             through the merge.
+E8    low       A scan pin whose cone differs by synthesis    The cone comparison stops with an error on    The ECO's run (the comparison finds no scan
+                noise would be rewired to the port and drop   any scan pin, and dead gates are removed      pin), and scan shift.
+                the top's segment from its chain.             until none is left.
+E9    low       A STALL_LIMIT write whose request has         The interface description states that such    The statement alone. The bench's ``hresetn``
+                crossed to the core domain just before        a write completes in the core domain.         cases in a stall run place no STALL_LIMIT
+                ``hresetn`` still lands, so STALL_LIMIT does                                                write just before the reset, so this case
+                not always keep its value through it.                                                       is not tested.
+====  ========  ============================================  ============================================  ============================================
