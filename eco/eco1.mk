@@ -70,7 +70,7 @@ eco1: $(eco1_build)/6_final.def $(eco1_build)/6_final.gds
 # design, the drop summed across levels, scan shift and the four-state reset run
 eco1_top = top_build=$(eco1_build) 'top_flow=$(eco1_flow)'
 
-.PHONY: eco1-taps eco1-flat eco1-owncheck eco1-hold-total eco1-drop eco1-scan-shift eco1-reset-x signoff-eco1
+.PHONY: eco1-picture eco1-taps eco1-flat eco1-owncheck eco1-hold-total eco1-drop eco1-scan-shift eco1-reset-x signoff-eco1
 
 eco1-taps: $(eco1_build)/6_final.odb
 	$(MAKE) --no-print-directory recheck-taps $(eco1_top)
@@ -101,3 +101,12 @@ eco1-reset-x: $(SIM_MODELS) $(foreach level,$(BLOCKS_tdu_top) $(eco1),build/$(le
 # the ECO's own sign-off run, whole, with its drop results kept beside the levels'
 signoff-eco1:
 	signoff run signoff/tdu_top_eco1.toml --record --out build/signoff/$(eco1); $(call keep_drop,$(eco1))
+
+# the change beside the register block, for the run record
+eco1-picture: runs/tdu_top_eco1.png
+runs/tdu_top_eco1.png: $(eco1_build)/6_final.def eco/picture_eco1.tcl scripts/picture_layout.tcl
+	mkdir -p build/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=700 DEF_FILE=$< IMAGE_FILE=$(CURDIR)/build/pictures/tdu_top_eco1.png \
+	LEF_FILES="$(PICTURE_LEFS) $(top_blocks)/tdu_lane.lef $(top_blocks)/tdu_merge.lef" \
+	openroad -gui -no_init -no_splash -exit eco/picture_eco1.tcl > build/pictures/tdu_top_eco1.log 2>&1
+	convert build/pictures/tdu_top_eco1.png -colors 32 -strip -define png:exclude-chunks=date,time $@

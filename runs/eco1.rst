@@ -133,6 +133,11 @@ cells_resized              0
 nets_rerouted      800     780 (322 new, 135 removed, 323 rewired)
 =================  ======  ============================================================
 
+.. image:: tdu_top_eco1.png
+
+The picture shows the ECO's new cells among the placed cells of the south region, with wires and
+fill left out (``make eco1-picture``, from the run on the clean rebuild of release 1.1).
+
 The fillers are physical only: 2,339 were removed in a box of 14 by 41 um round the new cells and
 the rows were filled again with 2,406. The new flip-flops hang on ten leaves of the south-west
 tree, four on each of nine and one on the tenth, and form a run of 37 in chain 5, which grows from
