@@ -5,10 +5,11 @@ The plan of Finfoot-TDU was reviewed against its requirements before design
 work, and again after the first specification. Each row gives a failing case
 that was shown on the plan, its severity, the fix now in the specification,
 and the test or run that covers it, with its result on the design as it
-stands. The results are those of the build of release 1.1, one ``make
-signoff`` at commit 842e706 (``runs/release_1_1.rst``), unless a row names
-another run. Each equals that of release 1.0's closing run at commit 626a026
-(``runs/signoff_closing.rst``).
+stands. The results are those of the build of release 1.2, one ``make
+signoff`` at commit e17505a (``runs/release_1_2.rst``), unless a row names
+another run. For the lane, the merge and the top before ECO 1, each equals
+that of release 1.1 (commit 842e706) and of release 1.0's closing run at
+commit 626a026 (``runs/signoff_closing.rst``).
 
 First review
 ------------

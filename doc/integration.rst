@@ -15,6 +15,14 @@ extracted, and the target stops where a level has no such extraction. The views 
 ``tdu_merge`` are the ones that the top was built on. The top is placed in the chip as a block, so
 it has its own abstract and timing models as well.
 
+From release 1.2 on, the top's views (``tdu_top.*``) are those of the top after ECO 1
+(``build/tdu_top_eco1``), and the partitions' views are release 1.1's, which ECO 1 does not change.
+For chip integration ECO 1 changes no port, pin, outline, partition or supply. It changes the
+netlist, the layout, the parasitics and the timing models of the top, and the register map seen by
+software: STALL_LIMIT at 0x0028, bit 10 of IRQ_STATUS and IRQ_ENABLE, and ID 0x54445502
+(Finfoot-TDU interface, Registers). One scan chain of the top is 37 registers longer, and its
+inversion is the opposite of release 1.1's (Test, below).
+
 =============================== ===================================================================
 file                            contents
 =============================== ===================================================================
@@ -101,7 +109,8 @@ at 1.
 
 The figures come from flat timing of the routed hierarchy (``make
 top-flat``) and from the tap report (``make top-taps``), both on the layouts
-of the release 1.1 build at commit 842e706. Insertion is the latest rising arrival at a register from
+of the release 1.2 build at commit e17505a, with the top after ECO 1; each equals release 1.1's
+(commit 842e706). Insertion is the latest rising arrival at a register from
 the ``core_clk`` pin, and skew the spread of arrivals over all 36,902
 ``core_clk`` registers of the hierarchy, both with the constraints' derates.
 The taps are the H-tree's ends: the four lane clock pins, the merge's clock
@@ -109,7 +118,7 @@ pin, and the inputs of the buffers that feed the top's register groups and
 its two clock gates.
 
 =============================  ==========  ==========  ==========  ==========
-figure (commit 842e706)        SS          TT          FF          limit
+figure (commit e17505a)        SS          TT          FF          limit
 =============================  ==========  ==========  ==========  ==========
 insertion, pin to register     423.6 ps    not timed   275.3 ps    600 ps
 skew across the hierarchy      68.2 ps     not timed   61.0 ps     100 ps
@@ -264,7 +273,7 @@ merge port group                                   dir   func max   shift max  m
 
 The budgets were not rebudgeted a second time. Where a partition output
 sees less outside delay at FF than its minimum assumes, the path is left to
-flat hold timing of the whole hierarchy, which passes at commit 842e706 with
+flat hold timing of the whole hierarchy, which passes at commit e17505a with
 the worst hold slack of 12.1 ps at FF. Every partition output is
 sized for a 15 fF load, the top wire across a channel, and every input is
 driven by a ``BUFx4_ASAP7_75t_R`` in the partition constraints.
@@ -288,7 +297,7 @@ on the power of the testbench's workload at TT, 88.7 mW for the whole block,
 with 2 mW added for each SRAM macro.
 
 ==============================  ==========  ==========  ==========
-static drop (commit 842e706)    VDD         VSS         limit
+static drop (commit e17505a)    VDD         VSS         limit
 ==============================  ==========  ==========  ==========
 top alone                       1.65%       1.52%       2%
 lane alone                      0.59%       0.62%       1%
@@ -307,8 +316,9 @@ and chains 0 and 1 continue through the merge's two chains. Chain 8 holds the
 ASAP7's scan flip-flop has only an inverted output, so a chain may invert
 its data. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high. The lengths are those that the scan-shift simulation
-traced and shifted through the routed netlists of commit 842e706
-(``make scan-shift-top``).
+traced and shifted through the routed netlists of commit e17505a, with the top after ECO 1
+(``make eco1-scan-shift``). ECO 1 stitched its 37 registers into chain 5, which was 3,821 long
+and inverted in release 1.1.
 
 =======  ==========  =========================================  ==========  ==========
 chain    clock       registers in order                         length      inverts
@@ -318,7 +328,8 @@ chain    clock       registers in order                         length      inve
 1        core_clk    251 of the top, lane 0 chain 1, merge      6,989       yes
                      chain 1
 2, 4, 6  core_clk    251 of the top, chain 0 of lanes 1 to 3    3,820       no
-3, 5, 7  core_clk    251 of the top, chain 1 of lanes 1 to 3    3,821       yes
+3, 7     core_clk    251 of the top, chain 1 of lanes 1 and 3   3,821       yes
+5        core_clk    288 of the top, chain 1 of lane 2          3,858       no
 8        hclk        the top's 98 ``hclk`` registers            98          no
 =======  ==========  =========================================  ==========  ==========
 

@@ -149,6 +149,10 @@ The worst setup path of the ECO'd top at SS is new: from ``stall_limit[0]`` thro
 compare to ``run_fired``, with 79.7 ps of slack, where the release's worst was 104.0 ps. Every
 other figure of the top is within 0.5 ps or 0.2% of the release's.
 
+The build of release 1.2 (``release_1_2.rst``) ran the same ECO in a fresh clone of commit
+e17505a and gave the same report, a final DEF equal byte for byte to this one, the same sign-off
+figures and SIGNOFF PASS of ``signoff/tdu_top_eco1.toml``.
+
 Release 1.1 against ECO 1
 -------------------------
 

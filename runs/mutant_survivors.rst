@@ -315,3 +315,26 @@ release runs were not made. The checker reads the top's master as dropping ``cfg
 samples after ``cfg_ack`` at the partition port, one cycle later than the interface description's
 "in the next cycle" if that is counted at the partition. The top registers ``cfg_ack`` before its
 master sees it, so the interface description now counts that cycle from the top's register.
+
+Release 1.2
+-----------
+
+The build of release 1.2 (commit e17505a, ``release_1_2.rst``) ran every level's mutant check with
+the configuration-port testbenches in place, and the ECO'd top's with the test patch of ECO 1.
+
+=============  =====================================  =============================================
+level          all                                    control
+=============  =====================================  =============================================
+lane           29 of 30 (6)                           20 of 20 (108 caught by ``test=config``)
+merge          30 of 30 (2 caught by ``test=config``) 19 of 20 (98)
+top            30 of 30 (12 proved equal)             20 of 20 (96 proved equal)
+ECO'd top      30 of 30                               19 of 20 (96)
+=============  =====================================  =============================================
+
+By the design's own bench alone, which is what counts at a release, the lane reads 95% in control
+logic (108 survives) and the merge 96.7% over all modules (2 survives). On the release's top the
+command's own proof decided mutants 12 and 96 in this build and found both equal, so the top has no
+survivor. On the ECO'd top the same mutant 96 (``u_lane1``'s ``reset_held`` held at 1 in the
+decode's stack controls) is drawn again, and there the proof had no answer, so it counts as a
+survivor of that run. No mutant of the ECO'd top fell in the new logic of ECO 1; ``eco1.rst``
+(Tests) gives the hand mutations that were run on it instead.

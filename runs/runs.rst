@@ -76,6 +76,10 @@ merge, 1.1 build   sign-off         0 (+109.1)  0          +18.3       none     
 top, 1.1 build     sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
 top, ECO 1 trial   ECO, checks      +65.1       0          +21.8       --             --           698    326.6 x 250.6 um
 top, ECO 1 on 1.1  ECO, checks      +79.7       0          +22.6       --             15,821       --     326.6 x 250.6 um
+lane, 1.2 build    sign-off         0 (+51.8)   0          +16.6       35 edges       28,566       0      54.4%
+merge, 1.2 build   sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
+top, 1.2 build     sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
+top ECO 1, 1.2     sign-off         +79.7       0          +22.6       --             15,821       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -124,3 +128,5 @@ The ECO 1 rows are the top after ECO 1 (``eco1.rst``), timed by ``signoff/tdu_to
 with ``--only`` groups: the trial on the older build in the working folder, whose lane carried the
 M3 straps and whose DRC fails on them, and the run on a clean rebuild of commit 842e706, where
 DRC was not run.
+The rows of the 1.2 build come from one ``make signoff`` in a clean clone of commit e17505a, which
+rebuilt release 1.1's levels and applied ECO 1 (``release_1_2.rst``).

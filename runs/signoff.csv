@@ -48,3 +48,20 @@ tdu_top,setup_slack_ns,0.104013
 tdu_top,synth_cells,6461
 tdu_top,timed_endpoints,11077
 tdu_top,wire_length_um,218575
+tdu_top_eco1,bench_cycles,8699
+tdu_top_eco1,bench_lane_beats_per_kcycle,1000
+tdu_top_eco1,bench_measure_end_ns,8893
+tdu_top_eco1,bench_measure_start_ns,5810
+tdu_top_eco1,cell_area_um2,1944.68
+tdu_top_eco1,core_area_um2,81654.5
+tdu_top_eco1,die_area_um2,81830.9
+tdu_top_eco1,excepted_endpoints,340
+tdu_top_eco1,exceptions,8
+tdu_top_eco1,hold_slack_ns,0.022579
+tdu_top_eco1,max_delays_ns,1.176
+tdu_top_eco1,period_ns,1.176
+tdu_top_eco1,power_mw,88.7861
+tdu_top_eco1,setup_slack_ns,0.079728
+tdu_top_eco1,synth_cells,6669
+tdu_top_eco1,timed_endpoints,11225
+tdu_top_eco1,wire_length_um,221405
