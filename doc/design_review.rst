@@ -152,10 +152,9 @@ E3    medium    Repair may upsize a release cell that has no  Every release cell
 E4    medium    All new flip-flops on one leaf of the tree    Each new flip-flop goes to the nearest leaf   Sign-off's clocks check, the tap report and
                 would add about 17 fF to a frozen driver and  that already clocks the register block, with  flat insertion and skew on the ECO'd top.
                 shift slew, latency and hold on it.           at most four new loads a leaf.
-E5    medium    The goals (at most 600 cells added, 300       The frozen check counts no physical-only      Sign-off's goals on the ECO'd top.
-                removed) fail once the removed and new        cell, and the goals hold logic cells alone;
-                fillers are counted.                          the cone comparison's dry run (302 new, 120
-                                                              removed) sits within them.
+E5    medium    The goals (at most 600 cells added, 300       The frozen check counts no physical-only      Sign-off's goals on the ECO'd top: 322
+                removed) fail once the removed and new        cell, so the goals hold logic cells alone,    added, 135 removed, none moved, 780 nets
+                fillers are counted.                          and the fillers are reported apart.           rerouted.
 E6    medium    The plan has no bench or model patch, and a   The test patch in ``eco/`` carries the        The ECO's bench section in its sign-off run
                 bench written from the released interface     bench section and the model, and the ECO's    and in CI.
                 description fails on the patched design.      sign-off reads the patched copy.
