@@ -165,8 +165,9 @@ E7    low       The chain that takes the new flip-flops is    The new flip-flops
 E8    low       A scan pin whose cone differs by synthesis    The cone comparison stops with an error on    The ECO's run (the comparison finds no scan
                 noise would be rewired to the port and drop   any scan pin, and dead gates are removed      pin), and scan shift.
                 the top's segment from its chain.             until none is left.
-E9    low       A STALL_LIMIT write whose request has         The interface description states that such    The statement alone. The bench's ``hresetn``
-                crossed to the core domain just before        a write completes in the core domain.         cases in a stall run place no STALL_LIMIT
-                ``hresetn`` still lands, so STALL_LIMIT does                                                write just before the reset, so this case
-                not always keep its value through it.                                                       is not tested.
+E9    low       A STALL_LIMIT write whose request has         The interface description states that such    Bench section of ECO 1 (registers run),
+                crossed to the core domain just before        a write completes in the core domain.         added after release 1.2: ``hresetn`` falls
+                ``hresetn`` still lands, so STALL_LIMIT does                                                once the write's bit 10 shows on ``irq``
+                not always keep its value through it.                                                       with ``hreadyout`` low, and STALL_LIMIT
+                                                                                                            reads the new value after the reset.
 ====  ========  ============================================  ============================================  ============================================

@@ -184,3 +184,21 @@ SLVT cells, top                     513, 3.3%            524, 3.3%
 power (mW)                          88.74                88.79
 worst drop sum across levels        2.25%                2.25%
 ==================================  ===================  ===================
+
+Write cut by hresetn
+--------------------
+
+After release 1.2 the test patch gained a case for the interface description's clause that a
+STALL_LIMIT write which has passed to the core domain when ``hresetn`` falls completes there with no
+response on the bus (design review, row E9). The documents give no ``hclk`` cycle by which a write
+has passed, so the case waits until the write's own effect shows: the new limit lies below the
+running stall's length, so bit 10 rises on ``irq`` while ``hreadyout`` is still low, and ``hresetn``
+falls then. In the first cycle after the AHB-Lite side leaves reset, STALL_LIMIT must read the new
+value and IRQ_STATUS bit 10 must be set. The bench's AHB-Lite driver gives the cut transfer up. The
+bench of the patched copy passes all twelve runs with it (``--only lock,design,bench``), and the case
+fails with ``STALL_LIMIT in the first cycle after hresetn cut a write to it ... gave 00000000`` on a
+copy of the RTL in which the synchronized ``hresetn`` undoes such a write. Because ``hresetn`` falls
+only after the core has applied the write, a design that drops a request caught by ``hresetn``
+before the core sees it still passes. The opposite case, a write cut before it has passed, is not
+tested, because the documents give no cycle at which it surely has not. The release 1.2 build and
+its sign-off runs used the test patch without this case.

@@ -104,8 +104,9 @@ release run. The design is still not signed off by the project's own rule, becau
 global route leaves 35 gcell edges one track over their adjusted capacity while its detailed route
 is clean (``lane_global_route.rst``, ``signoff/pending``). The survivors are lane 6, merge 98 and
 the ECO'd top's 96, with lane 108 and merge 2 survivors at a release (``mutant_survivors.rst``).
-ECO 1's bench does not see bit 10 set one core cycle early, and the STALL_LIMIT write that reaches
-the core domain just before ``hresetn`` is not tested (``eco1.rst``, Tests).
+ECO 1's bench does not see bit 10 set one core cycle early (``eco1.rst``, Tests). The STALL_LIMIT
+write cut by ``hresetn`` after it has passed to the core domain was added to the bench after this
+release; a write cut before that is not tested (``eco1.rst``, Write cut by hresetn).
 
 CI (``.ci/run`` in a fresh clone, with an empty home) passed at commit e17505a, the release, with
 ``8 passed, 0 failed`` in 16 min 51 s, and at commit 0e24df1, which records the build, in 18 min

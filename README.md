@@ -110,9 +110,9 @@ are estimates.
 - ECO 1's bench does not see bit 10 set one core cycle early: the
   interface description gives `irq` only as following the pending level
   through a two-stage synchronizer, and register reads cannot place the
-  edge within a core cycle. A STALL_LIMIT write that reaches the core
-  domain just before `hresetn` falls is stated but not tested
-  (`runs/eco1.rst`, Tests).
+  edge within a core cycle. A STALL_LIMIT write cut by `hresetn`
+  before the core domain has seen it is not tested; the case after it has
+  passed was added to the bench after the release (`runs/eco1.rst`).
 
 ## Documents
 
