@@ -111,3 +111,6 @@ release; a write cut before that is not tested (``eco1.rst``, Write cut by hrese
 CI (``.ci/run`` in a fresh clone, with an empty home) passed at commit e17505a, the release, with
 ``8 passed, 0 failed`` in 16 min 51 s, and at commit 0e24df1, which records the build, in 18 min
 28 s.
+After the release it passed at commit d5f130c, which adds the case of a STALL_LIMIT write cut by
+``hresetn``, in 19 min 39 s, and again at that commit on a newly started machine of the same kind,
+in 8 min 24 s, with ``8 passed, 0 failed``.
