@@ -80,7 +80,7 @@
       "+test=idle",
       "+test=restart",
       "+test=hold",
-      "+test=vectors",
+      "+test=vectors +next=latency",
       "+test=resets",
       "+test=registers",
       "+test=slotmap"

@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 from tdu_model import (ADDRESS_MASK, ATOM_FIRST, BRANCH_BASE, TIMESTAMP_BASE, LaneDecoder,
-                       Protocol, atom_bits, interval_violations, read_package)
+                       Protocol, atom_bits, interval_violations, read_package, stall_set_edge)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -486,7 +486,7 @@ def fill_speculative(stream, remaining):
 
 def case_specfull(protocol):
     streams = []
-    window = protocol.window
+    point = protocol.implicit
 
     stream = Stream(protocol, seed=5000)
     stream.sync()
@@ -501,8 +501,8 @@ def case_specfull(protocol):
     stream.call(0x345678, 0x3000)
     stream.call(0x456789, 0x4000)
     before = len(stream.decoder.committed)
-    fill_speculative(stream, window - len(stream.decoder.speculative))
-    assert len(stream.decoder.committed) == before + window and not stream.decoder.speculative
+    fill_speculative(stream, point - len(stream.decoder.speculative))
+    assert len(stream.decoder.committed) == before + point and not stream.decoder.speculative
     stream.branch(0x0000_5555_0040)
     fill_speculative(stream, 9)
     stream.cancel()
@@ -520,7 +520,7 @@ def case_specfull(protocol):
     Traffic(stream, (), [0, 1, 2], rate=0.9, cancels=True).run(40)
     stream.commit()
     stream.call(0x111110, 0x0100)
-    fill_speculative(stream, window - len(stream.decoder.speculative))
+    fill_speculative(stream, point - len(stream.decoder.speculative))
     fill_speculative(stream, 5)
     stream.cancel()
     stream.ret()
@@ -538,10 +538,10 @@ def case_specfull(protocol):
     stream.sync(bytes(5))
     stream.commit()
     stream.branch(0x0000_8000_0000, 6)
-    fill_speculative(stream, window - 1)
+    fill_speculative(stream, point - 1)
     assert not stream.decoder.speculative
     stream.commit()
-    fill_speculative(stream, 2 * window)
+    fill_speculative(stream, 2 * point)
     stream.commit()
     stream.atoms([0, 1])
     stream.commit()
@@ -553,7 +553,7 @@ def case_specfull(protocol):
     stream.context(protocol.contexts - 1)
     stream.call(0x0A0000, 0xA000)
     stream.commit()
-    fill_speculative(stream, window - 1)
+    fill_speculative(stream, point - 1)
     stream.atoms([1, 0])
     assert len(stream.decoder.speculative) == 1
     stream.cancel()
@@ -562,20 +562,21 @@ def case_specfull(protocol):
     stream.ret()
     stream.commit()
 
-    # Committed records ahead of a full window of speculative ones leave as
-    # it fills, so the last write of a pair at times waits alone for space.
+    # Committed records ahead of speculative ones up to the implicit commit
+    # leave as the window fills, so the last write of a pair at times waits
+    # alone for space.
     for committed in (233, 241, 249):
         stream.align()
         fill_speculative(stream, committed)
         stream.commit()
-        fill_speculative(stream, window)
+        fill_speculative(stream, point)
         stream.commit()
 
-    # A commit ahead of two atoms of one packet, with the window two records
-    # short of full, leaves both atoms speculative, and the cancel behind
+    # A commit ahead of two atoms of one packet, two records short of the
+    # implicit commit, leaves both atoms speculative, and the cancel behind
     # them removes them.
-    fill_speculative(stream, window - 2)
-    assert len(stream.decoder.speculative) == window - 2
+    fill_speculative(stream, point - 2)
+    assert len(stream.decoder.speculative) == point - 2
     stream.align()
     stream.commit()
     stream.atoms([1, 0])
@@ -585,6 +586,25 @@ def case_specfull(protocol):
     streams.append(stream)
 
     return dict(streams=streams)
+
+
+IMPLICIT_SLOTS = 2600
+
+
+def case_implicit(protocol):
+    # A six-byte branch in every slot and a commit packet only at the end, so
+    # the window commits implicitly throughout.
+    stream = Stream(protocol, seed=5100)
+    stream.sync()
+    target = 0x0000_4000_0000
+    for _ in range(IMPLICIT_SLOTS):
+        target += 0x40
+        stream.branch(target, 6)
+        stream.align()
+    stream.commit()
+    assert len(stream.decoder.committed) == IMPLICIT_SLOTS
+    pads = [Stream(protocol, seed=5101 + lane) for lane in range(3)]
+    return dict(streams=[stream] + pads)
 
 
 def context_sweep(stream, generator):
@@ -1095,7 +1115,7 @@ def case_hold(protocol):
         stream.pad_beats(2)
     marks["release"] = len(stream.data)
     stream.commit()
-    assert branches < protocol.window
+    assert branches < protocol.implicit
     stamps = stamp_schedule(hold_end + 52, 24, hold_end + 140)
     Traffic(stream, (), [0, 1], rate=0.9, stamps=stamps, base_time=4000, cancels=False).run(hold_end + 150)
     stream.commit()
@@ -1120,8 +1140,8 @@ def case_hold(protocol):
     align_lanes(streams, 8)
 
     # Flushes move the lane's implicit commits away from the model's, so in
-    # the history section only the records after the last 256 may differ in
-    # the speculative-history flag. Every earlier one leaves flagged.
+    # the history section only the last protocol.implicit records may differ
+    # in the speculative-history flag. Every earlier one leaves flagged.
     def alternate(lane, records):
         if lane == 1:
             low, high = marks["hold"], marks["release"]
@@ -1138,7 +1158,7 @@ def case_hold(protocol):
             if low <= record.offset < high and value >> 60 != kind:
                 value |= protocol.flag["speculative"]
             if lane == 1 and history_low <= record.offset < history_high:
-                if index > HISTORY_RECORDS - protocol.window and value >> 60 != kind:
+                if index > HISTORY_RECORDS - protocol.implicit and value >> 60 != kind:
                     value ^= protocol.flag["speculative"]
                 index += 1
             values.append(value)
@@ -1326,6 +1346,119 @@ def case_registers(protocol):
     return dict(streams=streams, tables=tables, config=vector_writes(tables) + [(CTRL, CTRL_RESET)])
 
 
+SWEEP_TIME = 1000
+SWEEP_STEP = 0x1000
+SWEEP_DELAYS = range(8, 44)
+SWEEP_COMMIT_BEATS = 160
+
+
+def case_flushes(protocol):
+    # The sweep follows the restart case in its run, so every lane starts
+    # with a context packet. Lane 0's timestamp and branch wait behind lane
+    # 1's speculative timestamp until a flush commits it. Lane 2 then holds a
+    # speculative timestamp from d beats after lane 0's, which can be after
+    # that first flush, and it must be flushed as well. Time rises on every
+    # lane, so no record may be released out of order. Commit packets end
+    # both holds long after the flushes should have.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=15000 + lane)
+        stream.sync(bytes(lane))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    waiting, first, late = streams[0], streams[1], streams[2]
+    points = [len(SWEEP_DELAYS)]
+    for number, delay in enumerate(SWEEP_DELAYS):
+        time = SWEEP_TIME + SWEEP_STEP * number
+        align_lanes(streams, 1)
+        for stream, offset in ((waiting, 10), (first, 100), (late, 50)):
+            stream.timestamp(time + offset, 7)
+            stream.commit()
+        held = align_lanes(streams, 8)
+        before = [len(stream.decoder.committed) for stream in streams]
+        first.timestamp(time + 200, 7)
+        waiting.timestamp(time + 300, 7)
+        waiting.branch(waiting.decoder.last[0] + 0x1000, 6)
+        waiting.commit()
+        pad_to(late, held + delay)
+        late.timestamp(time + 250, 7)
+        closed = held + SWEEP_COMMIT_BEATS
+        for stream in streams:
+            pad_to(stream, closed)
+        first.commit()
+        late.commit()
+        points += [delay, held, held + delay, closed] + before
+    align_lanes(streams, 8)
+    return dict(streams=streams, sweep=points)
+
+
+def case_timestamps(protocol):
+    # The case follows the stall case in its run and sets the context first.
+    # Its timestamp records have bit 48 set in their time, alone, between a
+    # branch and an atom, after a one-byte update and with bits 55:48 all
+    # set. None of them carries the speculative-history flag.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=16000 + lane)
+        stream.sync(bytes(lane + 1))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    for stream in streams:
+        stream.timestamp(0x1_0000_0000_0005, 7)
+        stream.commit()
+    streams[1].branch(0x0000_2000_0000, 6)
+    streams[1].timestamp(0x1_0000_0000_0007)
+    streams[1].atoms([1])
+    streams[1].commit()
+    streams[2].timestamp(0x1_0000_0000_0009, 1)
+    streams[2].commit()
+    align_lanes(streams, 1)
+    streams[3].timestamp(0xFF_FFFF_0000_0001, 7)
+    streams[3].branch(0x0000_3000_0000, 6)
+    streams[3].atoms([1, 0])
+    streams[3].commit()
+    align_lanes(streams, 8)
+    return dict(streams=streams)
+
+
+# STALL_LIMIT as written and the length of a lone stall run, in the order the bench drives them
+STALL_RUNS = [
+    (0, 600),
+    (0x5A5A_0003, 2),
+    (0x5A5A_0003, 3),
+    (1, 1),
+    (37, 36),
+    (37, 37),
+    (37, 37),
+    (0xFFFF, 0xFFFE),
+    (0xFFFF, 0xFFFF),
+]
+
+
+def case_stall(protocol):
+    # Lane 0 gets slots of seven six-atom runs, 42 records each, far more than
+    # its window and merge FIFO hold, so trc_ready stays low while the capture
+    # output is closed. The other lanes get pads.
+    streams = [Stream(protocol, seed=14000 + lane, limit=False) for lane in range(4)]
+    generator = random.Random(14100)
+    stream = streams[0]
+    stream.pad_beats(1)
+    stream.sync()
+    stream.commit()
+    stream.align()
+    for _ in range(48):
+        for _ in range(7):
+            stream.atoms([generator.randrange(2) for _ in range(6)])
+        stream.commit()
+
+    runs = [len(STALL_RUNS)]
+    for limit, length in STALL_RUNS:
+        runs += [limit, length, stall_set_edge(limit, length) or 0]
+    return dict(streams=streams, runs=runs)
+
+
 def case_slotmap(protocol):
     tables = []
     streams = []
@@ -1351,6 +1484,133 @@ def case_slotmap(protocol):
             shared = stream
         streams.append(stream)
     return dict(streams=streams, tables=tables, config=vector_writes(tables) + [(CTRL, CTRL_RESET)])
+
+
+LATENCY_LANES = (0, 3)
+LATENCY_LEADS = 25
+LATENCY_QUIET = 4
+LATENCY_ENTRIES = 4
+TRY_FIELDS = 11
+TRY_NONE = 0
+TRY_READ = 1
+TRY_WRITE = 2
+SHAPE_ALONE = 0
+SHAPE_CONFLICT = 1
+SHAPE_CONTROL = 2
+
+
+def records_so_far(stream):
+    return len(stream.decoder.committed) + len(stream.decoder.speculative)
+
+
+def last_beat(stream):
+    return (len(stream.data) - 1) // 8
+
+
+def empty_top_registers(stream):
+    # two entries each in contexts 1 and 2, and a cancel that leaves every
+    # top register to be refilled from the SRAM
+    for context in (1, 2):
+        stream.context(context)
+        stream.call()
+        stream.call()
+    stream.commit()
+    stream.cancel()
+
+
+def return_stall_burst(stream, push_second):
+    # The call in context 3 meets the early read of the return in context 1
+    # and leaves its write waiting. The refill after that return takes the
+    # port in the next cycle, so the call in context 1 still finds the write
+    # waiting and keeps the return in context 2 from its early read. An
+    # exception in place of that call gives the same bytes without the push.
+    stream.context(3)
+    stream.call()
+    stream.context(1)
+    stream.ret()
+    if push_second:
+        stream.call()
+    else:
+        stream.exception(0, target=stream.decoder.last[1] + 0x40)
+    stream.context(2)
+    start = records_so_far(stream)
+    stream.ret()
+    end = last_beat(stream)
+    stream.commit()
+    assert last_beat(stream) == end
+    return start, end
+
+
+def case_latency(protocol):
+    # Each try is one return in lane 0 or 3 with every earlier record out, and
+    # may meet a vector-table access that starts a lead of core cycles before
+    # its beat is offered. tries.hex gives for each try its first beat, the
+    # beat after its last, the lane, the beat that ends the measured return,
+    # the lane's records before the try, the return's record, the access
+    # (none, read or write), its address and data, the lead, and the shape
+    # (a return alone, a burst with the stack conflict, or one without).
+    generator = random.Random(16000)
+    tables = [vector_table(generator, LATENCY_ENTRIES, 0x0500_0000_0000 | (lane << 36)) for lane in range(4)]
+    for lane in range(4):
+        if lane not in LATENCY_LANES:
+            tables[lane] = {}
+    streams = [Stream(protocol, tables[lane], seed=16100 + lane) for lane in range(4)]
+    for lane in LATENCY_LANES:
+        streams[lane].sync(bytes(lane + 1))
+        streams[lane].commit()
+    align_lanes(streams, LATENCY_QUIET)
+
+    accesses = []
+    for lane in LATENCY_LANES:
+        last = LATENCY_ENTRIES - 1
+        base = VECTOR_BASE + 0x400 * lane
+        for lead in range(LATENCY_LEADS):
+            index = lead % LATENCY_ENTRIES
+            accesses.append((lane, TRY_READ, base + 8 * index, tables[lane][index] & 0xFFFFFFFF, lead))
+            accesses.append((lane, TRY_READ, base + 8 * index + 4, tables[lane][index] >> 32, lead))
+            accesses.append((lane, TRY_WRITE, base + 8 * last + 4, tables[lane][last] >> 32, lead))
+        for lead in range(LATENCY_QUIET):
+            accesses.append((lane, TRY_NONE, 0, 0, lead))
+
+    tries = []
+    for burst in (False, True):
+        for lane, kind, address, data, lead in accesses:
+            stream = streams[lane]
+            if burst:
+                empty_top_registers(stream)
+            else:
+                stream.call()
+                stream.commit()
+            first = align_lanes(streams, LATENCY_QUIET)
+            before = records_so_far(stream)
+            if burst:
+                record, end = return_stall_burst(stream, True)
+            else:
+                # the return ends in the beat of its commit, as in a burst
+                record = before
+                stream.pads(7)
+                stream.ret()
+                end = last_beat(stream)
+                stream.commit()
+                assert last_beat(stream) == end
+            stop = align_lanes(streams, 1)
+            shape = SHAPE_CONFLICT if burst else SHAPE_ALONE
+            tries += [first, stop, lane, end, before, record, kind, address, data, lead, shape]
+
+    # the same bursts without the second push
+    for lane in LATENCY_LANES:
+        for lead in range(LATENCY_QUIET):
+            stream = streams[lane]
+            empty_top_registers(stream)
+            first = align_lanes(streams, LATENCY_QUIET)
+            before = records_so_far(stream)
+            record, end = return_stall_burst(stream, False)
+            stop = align_lanes(streams, 1)
+            tries += [first, stop, lane, end, before, record, TRY_NONE, 0, 0, lead, SHAPE_CONTROL]
+    align_lanes(streams, LATENCY_QUIET)
+
+    config = vector_writes([tables[lane] for lane in range(4)]) + [(CTRL, CTRL_RESET)]
+    return dict(streams=streams, tables=tables, config=config, tries=[len(tries) // TRY_FIELDS] + tries)
 
 
 # output
@@ -1418,6 +1678,12 @@ def write_case(protocol, folder, case):
         write_lines(folder / "pairs.hex", [f"{value:08x}" for value in case["pairs"]])
     if "flushes" in case:
         write_lines(folder / "flushes.hex", [f"{value:08x}" for value in case["flushes"]])
+    if "runs" in case:
+        write_lines(folder / "runs.hex", [f"{value:08x}" for value in case["runs"]])
+    if "tries" in case:
+        write_lines(folder / "tries.hex", [f"{value:08x}" for value in case["tries"]])
+    if "sweep" in case:
+        write_lines(folder / "sweep.hex", [f"{value:08x}" for value in case["sweep"]])
     return beats, expected, alternates, decoders
 
 
@@ -1483,6 +1749,8 @@ class Coverage:
                 self.contexts.add(packet[1] & 0x1F)
         for record in decoder.committed:
             self.kinds.add(record.value >> 60)
+            if record.value >> 60 == protocol.kind["timestamp"]:
+                continue
             for name, bit in protocol.flag.items():
                 if record.value & bit:
                     self.flags.add(name)
@@ -1518,6 +1786,7 @@ CASE_LIST = [
     ("returns", case_returns),
     ("staggered", case_staggered),
     ("specfull", case_specfull),
+    ("specfull/implicit", case_implicit),
     ("cancel", case_cancel),
     ("idle", case_idle),
     ("restart", case_restart),
@@ -1525,7 +1794,11 @@ CASE_LIST = [
     ("vectors", case_vectors),
     ("resets", case_resets),
     ("registers", case_registers),
+    ("registers/stall", case_stall),
+    ("registers/timestamps", case_timestamps),
     ("slotmap", case_slotmap),
+    ("latency", case_latency),
+    ("restart/flushes", case_flushes),
 ]
 
 

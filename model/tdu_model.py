@@ -42,6 +42,7 @@ class Protocol:
         self.contexts = package["NUM_CONTEXTS"]
         self.depth = package["STACK_DEPTH"]
         self.window = package["WINDOW_RECORDS"]
+        self.implicit = package["IMPLICIT_COMMIT_RECORDS"]
         self.pad = package["HDR_PAD"]
         self.sync = package["HDR_SYNC"]
         self.context = package["HDR_CONTEXT"]
@@ -151,7 +152,7 @@ class LaneDecoder:
         else:
             value = (protocol.kind[kind] << 60) | (self.context << 53) | flags | (target & ADDRESS_MASK)
         self.speculative.append(Record(value, self.packet_offset))
-        if len(self.speculative) == protocol.window:
+        if len(self.speculative) == protocol.implicit:
             self.flush()
 
     def flush(self):
@@ -275,3 +276,49 @@ def interval_violations(records, slack=0):
         if newest[lane] is None or times[lane] > newest[lane]:
             newest[lane] = times[lane]
     return violations
+
+
+STALL_LIMIT_MASK = 0xFFFF
+
+
+class StallInterrupt:
+    # IRQ_STATUS bit 10, one call for each rising core_clk edge
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.limit = 0
+        self.run = 0
+        self.fired = False
+        self.hits = [False, False]
+        self.status = False
+
+    def edge(self, stalled, limit=None, clear=False, in_reset=False):
+        if in_reset:
+            self.reset()
+            return self.status
+
+        # a hit sets the bit two edges later, and wins over a clear at that edge
+        status = (self.status and not clear) or self.hits[0]
+
+        # a write takes effect for the comparison at its own edge's run length
+        if limit is not None:
+            self.limit = limit & STALL_LIMIT_MASK
+        self.run = self.run + 1 if stalled else 0
+        hit = stalled and not self.fired and self.limit != 0 and self.run >= self.limit
+        self.fired = (self.fired and stalled) or hit
+
+        self.hits = [self.hits[1], hit]
+        self.status = status
+        return status
+
+
+def stall_set_edge(limit, length):
+    # edge of a lone run, counted from its first stalled edge, at which bit 10 is set
+    model = StallInterrupt()
+    model.edge(False, limit=limit)
+    for edge in range(1, length + 3):
+        if model.edge(edge <= length):
+            return edge
+    return None

@@ -1,9 +1,9 @@
 import re
 import pytest
 
-from tdu_model import LaneDecoder, decode_lane, interval_violations, read_package
+from tdu_model import LaneDecoder, StallInterrupt, decode_lane, interval_violations, read_package, stall_set_edge
 
-PACKAGE = dict(read_package(), NUM_CONTEXTS=16, STACK_DEPTH=16, WINDOW_RECORDS=256)
+PACKAGE = dict(read_package(), NUM_CONTEXTS=16, STACK_DEPTH=16, WINDOW_RECORDS=256, IMPLICIT_COMMIT_RECORDS=248)
 SYNC = bytes.fromhex("0100000000000080")
 COMMIT = b"\x0c"
 CANCEL = b"\x0d"
@@ -36,6 +36,7 @@ def test_package_sizes():
     package = read_package()
     assert package["STACK_DEPTH"] == 256 // package["NUM_CONTEXTS"]
     assert package["WINDOW_RECORDS"] == 256
+    assert package["IMPLICIT_COMMIT_RECORDS"] == 248
     assert package["SYNC_PATTERN"] == 0x8000_0000_0000_0001
 
 
@@ -200,19 +201,27 @@ def test_checkpoints_zero_after_reset():
 
 
 def test_implicit_commit_flags_records():
-    stream = b"\x11\x05" + b"\x87" * 127 + b"\x21\x09"
+    stream = b"\x11\x05" + b"\x87" * 123 + b"\x21\x09"
     records = decode(stream)
-    assert len(records) == 256
+    assert len(records) == 248
     assert records[0] == 0x5000_0000_0000_0005
-    assert records[1:255] == [record(1, 0, 0, SPECULATIVE)] * 254
-    assert records[255] == record(1, 0, 0x09, SPECULATIVE)
+    assert records[1:247] == [record(1, 0, 0, SPECULATIVE)] * 246
+    assert records[247] == record(1, 0, 0x09, SPECULATIVE)
+
+
+def test_implicit_commit_keeps_timestamp_bit_48():
+    stream = bytes.fromhex("1705000000000001") + b"\x87" * 127 + b"\x21\x09"
+    records = decode(stream)
+    assert len(records) == 248
+    assert records[0] == 0x5001_0000_0000_0005
+    assert records[1] == record(1, 0, 0, SPECULATIVE)
 
 
 def test_implicit_commit_then_cancel():
-    batch = call(0x20, 0xB) + b"\x87" * 127 + b"\x21\x01"
+    batch = call(0x20, 0xB) + b"\x87" * 123 + b"\x21\x01"
     stream = call(0x10, 0xA) + COMMIT + batch + b"\x21\x05" + CANCEL + RETURN * 2 + COMMIT
     records = decode(stream)
-    assert len(records) == 1 + 256 + 2
+    assert len(records) == 1 + 248 + 2
     assert records[1] == record(2, 0, 0x20, SPECULATIVE)
     assert records[-2:] == [record(3, 0, 0xA), record(3, 0, 0, NO_TARGET)]
 
@@ -250,3 +259,81 @@ def test_interval_order_finds_late_timestamp():
 def test_interval_order_restart():
     records = [stamp(0, 1000), branch(0), stamp(1, 1000), stamp(0, 5), stamp(1, 6)]
     assert interval_violations(records) == [(3, 0, 5, 1, 1000), (4, 1, 6, 0, 1000)]
+
+
+# trace-stall interrupt
+
+def stall_edges(model, count, stalled=True, **changes):
+    return [model.edge(stalled, **changes) for _ in range(count)]
+
+
+@pytest.mark.parametrize("limit", [1, 2, 37, 0xFFFF])
+def test_stall_run_of_limit_sets_two_edges_later(limit):
+    assert stall_set_edge(limit, limit) == limit + 2
+    assert stall_set_edge(limit, limit + 40) == limit + 2
+
+
+@pytest.mark.parametrize("limit", [2, 37, 0xFFFF])
+def test_stall_run_one_short_never_sets(limit):
+    assert stall_set_edge(limit, limit - 1) is None
+
+
+def test_stall_limit_zero_and_upper_bits():
+    assert stall_set_edge(0, 3000) is None
+    assert stall_set_edge(0x5A5A_0003, 3) == 5
+    assert stall_set_edge(0x0001_0000, 70000) is None
+
+
+def test_stall_bit_once_a_run_and_again_in_the_next():
+    model = StallInterrupt()
+    model.edge(False, limit=4)
+    assert stall_edges(model, 6) == [False] * 5 + [True]
+    assert model.edge(True, clear=True) is False
+    assert stall_edges(model, 70000) == [False] * 70000
+    assert stall_edges(model, 1, stalled=False) == [False]
+    assert stall_edges(model, 6) == [False] * 5 + [True]
+
+
+def test_stall_clear_meets_setting():
+    model = StallInterrupt()
+    model.edge(False, limit=3)
+    assert stall_edges(model, 4) == [False] * 4
+    assert model.edge(True, clear=True) is True
+    assert model.edge(True, clear=True) is False
+
+
+def test_stall_limit_written_during_run():
+    model = StallInterrupt()
+    model.edge(False)
+    assert stall_edges(model, 100) == [False] * 100
+    assert model.edge(True, limit=50) is False
+    assert stall_edges(model, 2) == [False, True]
+    assert model.edge(True, clear=True) is False
+    assert model.edge(True, limit=20) is False
+    assert stall_edges(model, 10) == [False] * 10
+
+    # a lower limit ahead of the run's length, then 0, then a reachable one
+    model = StallInterrupt()
+    model.edge(False, limit=500)
+    assert stall_edges(model, 100) == [False] * 100
+    assert model.edge(True, limit=300) is False
+    assert stall_edges(model, 201) == [False] * 200 + [True]
+    model = StallInterrupt()
+    model.edge(False, limit=500)
+    stall_edges(model, 99)
+    model.edge(True, limit=0)
+    assert stall_edges(model, 500) == [False] * 500
+    model.edge(True, limit=700)
+    assert stall_edges(model, 101) == [False] * 100 + [True]
+
+
+def test_stall_core_reset_ends_run():
+    model = StallInterrupt()
+    model.edge(False, limit=10)
+    stall_edges(model, 8)
+    assert stall_edges(model, 5, in_reset=True) == [False] * 5
+    assert model.limit == 0
+    model.edge(False, limit=10)
+    assert stall_edges(model, 9) == [False] * 9
+    model.edge(False)
+    assert stall_set_edge(10, 10) == 12

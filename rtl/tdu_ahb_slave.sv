@@ -29,8 +29,8 @@ module tdu_ahb_slave (
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
-  // word registers at 0x000 to 0x024 and 0x030 to 0x04c, less 0x048
-  localparam logic [31:0] LOW_WORDS = 32'h000B_F3FF;
+  // word registers at 0x000 to 0x028 and 0x030 to 0x04c, less 0x048
+  localparam logic [31:0] LOW_WORDS = 32'h000B_F7FF;
 
   typedef enum logic [1:0] {
     IDLE,

@@ -172,6 +172,8 @@ module tdu_merge_order
   logic [NUM_LANES-1:0] head_ready;
   logic                 release_now;
   logic                 stalled;
+  logic [NUM_LANES-1:0] flushed;
+  logic [NUM_LANES-1:0] flush_now;
 
   always_comb begin
     for (int j = 0; j < NUM_LANES; j++) begin
@@ -216,27 +218,31 @@ module tdu_merge_order
   // stall count, flush and release
   assign stalled = (nonempty != '0) & beat_ready & ~beat_valid;
 
+  // A hold can rise after the stall's first flush, and the lane then keeps
+  // the others back as the first ones did. It gets a flush of its own, and
+  // the release waits again as long as after the first flush.
+  assign flush_now = (stalled & (stall_count >= 6'(FLUSH_CYCLES - 1))) ? hold & ~flushed : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_count <= '0;
       first_lane <= '0;
       flush <= '0;
+      flushed <= '0;
       flush_event <= 1'b0;
       release_event <= 1'b0;
     end else begin
       if (beat_valid) begin
         stall_count <= '0;
+      end else if (flush_now != '0) begin
+        stall_count <= 6'(FLUSH_CYCLES);
       end else if (stalled & (stall_count != 6'(RELEASE_CYCLES))) begin
         stall_count <= stall_count + 6'd1;
       end
       first_lane <= first_lane + 2'd1;
-      if (stalled & (stall_count == 6'(FLUSH_CYCLES - 1))) begin
-        flush <= hold;
-        flush_event <= hold != '0;
-      end else begin
-        flush <= '0;
-        flush_event <= 1'b0;
-      end
+      flush <= flush_now;
+      flushed <= beat_valid ? '0 : (flushed | flush_now) & hold;
+      flush_event <= flush_now != '0;
       release_event <= release_now;
     end
   end

@@ -109,7 +109,8 @@ module tdu_merge_output
         if (main_slots[s] && (main_data[64 * s + 58 +: 2] == 2'(j))) begin
           beat_count[j] = beat_count[j] + 3'd1;
           beat_error[j] |= main_data[64 * s + 60 +: 4] == KIND_ERROR;
-          beat_spec[j] |= main_data[64 * s + FLAG_SPECULATIVE];
+          // bit 48 of a timestamp record is part of its time
+          beat_spec[j] |= main_data[64 * s + FLAG_SPECULATIVE] & (main_data[64 * s + 60 +: 4] != KIND_TIMESTAMP);
         end
       end
     end

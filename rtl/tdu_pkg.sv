@@ -12,6 +12,7 @@ package tdu_pkg;
 
   // speculation window and timestamp queues
   localparam int WINDOW_RECORDS = 256;
+  localparam int IMPLICIT_COMMIT_RECORDS = 248;
   localparam int MERGE_FIFO_PAIRS = 128;
   localparam int MERGE_TIME_QUEUE = 16;
   localparam int MERGE_MAX_CREDITS = 8;

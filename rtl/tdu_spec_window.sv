@@ -27,6 +27,10 @@ module tdu_spec_window
   localparam logic [1:0] ENTRY_COMMIT = 2'd1;
   localparam logic [8:0] CAPACITY = 9'(WINDOW_RECORDS);
 
+  // The implicit commit leaves entries free for the records that arrive
+  // before the free count shows the first reads of the committed ones.
+  localparam logic [8:0] IMPLICIT_POINT = 9'(IMPLICIT_COMMIT_RECORDS);
+
   // Pointers count records modulo 512, so that a full window of 256 differs
   // from an empty one.
   logic [8:0] write_pointer;
@@ -364,8 +368,8 @@ module tdu_spec_window
       speculative <= speculative_next;
       speculative_zero <= tail_commit || tail_cancel || clear[1]
                           || (clear[0] ? !write[1] : first_empty && write_count == 2'd0);
-      speculative_full <= speculative_next == CAPACITY - 9'd1;
-      speculative_almost_full <= speculative_next == CAPACITY - 9'd2;
+      speculative_full <= speculative_next == IMPLICIT_POINT - 9'd1;
+      speculative_almost_full <= speculative_next == IMPLICIT_POINT - 9'd2;
       speculative_timestamps <= speculative_timestamps_next;
       unsent_timestamps <= unsent_next;
       written_held <= timestamps_written;
@@ -546,7 +550,7 @@ module tdu_spec_window
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) write_pointer - read_pointer <= CAPACITY);
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) speculative_zero == (speculative == '0));
-  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) speculative_full == (speculative == CAPACITY - 9'd1));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) speculative_full == (speculative == IMPLICIT_POINT - 9'd1));
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
                    free + released + 9'(read_held) == CAPACITY - (write_pointer - read_pointer));
   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)

@@ -9,16 +9,19 @@ module tdu_tb;
   localparam logic [15:0] ADDR_BEATS = 16'h0010;
   localparam logic [15:0] ADDR_STALLS = 16'h0020;
   localparam logic [15:0] ADDR_COUNT_CLEAR = 16'h0024;
+  localparam logic [15:0] ADDR_STALL_LIMIT = 16'h0028;
   localparam logic [15:0] ADDR_RECORDS = 16'h0030;
   localparam logic [15:0] ADDR_RELEASES = 16'h0040;
   localparam logic [15:0] ADDR_FLUSHES = 16'h0044;
   localparam logic [15:0] ADDR_MERGE_CLEAR = 16'h004C;
   localparam logic [15:0] ADDR_VECTORS = 16'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h5444_5501;
+  localparam logic [31:0] ID_VALUE = 32'h5444_5502;
   localparam logic [31:0] CTRL_RESET = 32'h0000_E40F;
   localparam logic [31:0] CTRL_MASK = 32'h0000_FF0F;
-  localparam logic [31:0] IRQ_MASK = 32'h0000_03FF;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_07FF;
+  localparam logic [31:0] STALL_LIMIT_MASK = 32'h0000_FFFF;
+  localparam logic [31:0] STALL_BIT = 32'h0000_0400;
 
   localparam int MAX_WRITES = 4096;
   localparam int WATCHDOG_CYCLES = 4000;
@@ -137,12 +140,14 @@ module tdu_tb;
   );
 
   string test_name;
+  string next_name;
   string case_dir;
   real core_period;
   real core_quarter;
   int failures;
   int cycle;
   int run_start_cycle;
+  int extra_cycles;
 
   // case files
   logic [31:0] counts [7];
@@ -168,6 +173,7 @@ module tdu_tb;
     failures = 0;
     cycle = 0;
     run_start_cycle = 0;
+    extra_cycles = 0;
     beats_exact = 1;
     stalls_exact = 1;
   end
@@ -215,9 +221,10 @@ module tdu_tb;
       int progress;
       @(posedge core_late);
       progress = trace.accepted + trace.pads_accepted + capture.handshakes + ahb.transfers;
-      if (cycle - run_start_cycle > RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total) begin
+      if (cycle - run_start_cycle > RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total + extra_cycles) begin
         $display("[core %0d] bench: watchdog, run longer than %0d cycles (%0d of %0d beats accepted)",
-                 cycle, RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total, trace.accepted, trace.beat_total);
+                 cycle, RUN_CYCLES_FIXED + RUN_CYCLES_PER_BEAT * trace.beat_total + extra_cycles, trace.accepted,
+                 trace.beat_total);
         capture.report_missing();
         $display("BENCH FAIL");
         $finish;
@@ -318,6 +325,7 @@ module tdu_tb;
   task automatic check_reset_values();
     ahb.check(ADDR_ID, ID_VALUE, "ID");
     ahb.check(ADDR_CTRL, CTRL_RESET, "CTRL reset value");
+    ahb.check(ADDR_STALL_LIMIT, 32'h0, "STALL_LIMIT reset value");
   endtask
 
   task automatic check_counters(input string what);
@@ -330,7 +338,7 @@ module tdu_tb;
       ahb.check(ADDR_RECORDS + 16'(4 * k), capture.records_seen[k], $sformatf("%s: RECORDS %0d", what, k));
   endtask
 
-  // status bits 3:0 and 7:4 from the records seen, 8 and 9 from the counters
+  // status bits 3:0 and 7:4 from the records seen, 8 and 9 from the counters, 10 clear
   task automatic check_status(output logic [31:0] status, output logic [31:0] releases);
     logic [31:0] flushes;
     logic [31:0] expected;
@@ -392,6 +400,12 @@ module tdu_tb;
     ahb.write(ADDR_IRQ_ENABLE, 32'h0);
     if (irq !== 1'b0)
       fail("irq high with no status bit set");
+    ahb.write(ADDR_STALL_LIMIT, 32'hFFFF_FFFF);
+    ahb.check(ADDR_STALL_LIMIT, STALL_LIMIT_MASK, "STALL_LIMIT unused bits");
+    ahb.write(ADDR_STALL_LIMIT, 32'hA5C3_1E87);
+    ahb.check(ADDR_STALL_LIMIT, 32'h0000_1E87, "STALL_LIMIT written");
+    ahb.write(ADDR_STALL_LIMIT, 32'h0);
+    ahb.check(ADDR_STALL_LIMIT, 32'h0, "STALL_LIMIT written with 0");
 
     // read-only and write-one-to-clear
     ahb.write(ADDR_ID, 32'h0);
@@ -404,7 +418,7 @@ module tdu_tb;
     ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
 
     // unmapped addresses and sizes other than a word
-    ahb.expect_error(1'b0, 16'h0028, '0, 3'd2, "unmapped");
+    ahb.expect_error(1'b0, 16'h002C, '0, 3'd2, "unmapped");
     ahb.expect_error(1'b1, 16'h002C, 32'h1, 3'd2, "unmapped");
     ahb.expect_error(1'b0, 16'h0048, '0, 3'd2, "unmapped");
     ahb.expect_error(1'b1, 16'h0048, 32'h1, 3'd2, "unmapped");
@@ -870,6 +884,156 @@ module tdu_tb;
                      delay[0], delay[1]));
   endtask
 
+  // The flush sweep follows the restart case, with the merge counters and
+  // IRQ_STATUS cleared. Its sweep.hex gives the number of points and for
+  // each its delay d, the beat in which lanes 0 and 1 get their timestamps,
+  // the beat d later in which lane 2 gets its own, the beat of the commits
+  // that would end the holds, and the records of each lane before the point.
+  // The timestamps are lane 1's, lane 2's and lane 0's, in order of time.
+  // The trace stops ahead of each point until every earlier record has
+  // arrived, then sends the point's beats back to back with the capture
+  // output always ready.
+  localparam int SWEEP_FIELDS = 8;
+  localparam int SWEEP_POINTS_MAX = 64;
+  localparam int SWEEP_STAMPS = 3;
+
+  task automatic run_flush_sweep();
+    logic [31:0] points [SWEEP_FIELDS * SWEEP_POINTS_MAX + 1];
+    logic [31:0] sweep_counts [7];
+    logic [31:0] flushes;
+    logic [31:0] releases;
+    logic [31:0] status;
+    string dir;
+    int lane_counts [4];
+    int count;
+    int flushed_before;
+
+    dir = {case_dir, "/flushes"};
+    read_counts(dir, sweep_counts);
+    $readmemh({dir, "/sweep.hex"}, points);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = sweep_counts[1 + k];
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    trace.load(dir, sweep_counts[0]);
+    capture.load(dir, sweep_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.stop_at = 0;
+    trace.start(1'b0);
+    count = points[0];
+    if (count > SWEEP_POINTS_MAX) begin
+      fail($sformatf("%0d sweep points in sweep.hex, the bench holds %0d", count, SWEEP_POINTS_MAX));
+      count = SWEEP_POINTS_MAX;
+    end
+    capture.pressure = 0;
+    flushed_before = 0;
+    for (int p = 0; p < count; p++) begin
+      int base;
+      int delay;
+      int beats [SWEEP_STAMPS];
+      int accepted_at [SWEEP_STAMPS];
+      int arrival [SWEEP_STAMPS];
+      int lanes [SWEEP_STAMPS];
+      int earlier [4];
+      bit reached;
+      base = 1 + SWEEP_FIELDS * p;
+      delay = points[base];
+      for (int i = 0; i < SWEEP_STAMPS; i++) begin
+        beats[i] = points[base + 1 + i];
+        accepted_at[i] = -1;
+        arrival[i] = -1;
+      end
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[base + 4 + k];
+      lanes = '{1, 2, 0};
+
+      // every earlier record out, then the point without gaps
+      trace.stop_at = beats[0];
+      wait_accepted(beats[0]);
+      do begin
+        @(posedge core_late);
+        reached = 1;
+        for (int k = 0; k < 4; k++)
+          if (capture.next_record[k] < earlier[k])
+            reached = 0;
+      end while (!reached);
+      wait_core(SETTLE_CYCLES);
+      trace.stop_at = (p + 1 < count) ? int'(points[base + SWEEP_FIELDS + 1]) : trace.MAX_BEATS;
+
+      // cycles at which the beats are taken and the three timestamps arrive
+      while (arrival[0] < 0 || arrival[1] < 0 || arrival[2] < 0 || accepted_at[2] < 0) begin
+        @(negedge core_late);
+        for (int i = 0; i < SWEEP_STAMPS; i++) begin
+          if (accepted_at[i] < 0 && trace.accepted > beats[i])
+            accepted_at[i] = cycle;
+          if (arrival[i] < 0 && capture.next_record[lanes[i]] > earlier[lanes[i]])
+            arrival[i] = cycle;
+        end
+      end
+
+      if (accepted_at[1] - accepted_at[0] != delay)
+        fail($sformatf("sweep d = %0d: lane 2's timestamp taken %0d cycles after lane 0's", delay,
+                       accepted_at[1] - accepted_at[0]));
+      // lane 2's timestamp may wait for its commit once lane 0's has left
+      for (int i = 0; i < SWEEP_STAMPS; i++)
+        if (arrival[i] > accepted_at[2] && lanes[i] != 2)
+          fail($sformatf("sweep d = %0d: lane %0d's timestamp arrived after the commit packets, not by a flush", delay,
+                         lanes[i]));
+
+      // A timestamp is surely held ORDER_MARGIN cycles after its beat, and a
+      // record on the pins left the merge at most OUTPUT_DEPTH cycles earlier.
+      for (int i = 0; i < SWEEP_STAMPS; i++)
+        for (int j = i + 1; j < SWEEP_STAMPS; j++)
+          if (arrival[j] < arrival[i] &&
+              arrival[j] - capture.OUTPUT_DEPTH > accepted_at[i == 0 ? 0 : 1] + capture.ORDER_MARGIN)
+            fail($sformatf("sweep d = %0d: lane %0d's timestamp left before lane %0d's older one", delay, lanes[j],
+                           lanes[i]));
+
+      // time rises on every lane, so no release, and each holding lane takes at most one flush
+      ahb.read(ADDR_RELEASES, releases);
+      ahb.read(ADDR_FLUSHES, flushes);
+      $display("sweep d = %0d: lanes 1, 2 and 0 timestamps after %0d, %0d and %0d cycles, RELEASES %0d, flushes %0d",
+               delay, arrival[0] - accepted_at[0], arrival[1] - accepted_at[0], arrival[2] - accepted_at[0], releases,
+               int'(flushes) - flushed_before);
+      if (releases != 0)
+        fail($sformatf("sweep d = %0d: RELEASES %0d while time rises on every lane", delay, releases));
+      if (int'(flushes) - flushed_before < 1 || int'(flushes) - flushed_before > 2)
+        fail($sformatf("sweep d = %0d: %0d flushes, expected one or two", delay, int'(flushes) - flushed_before));
+      flushed_before = flushes;
+    end
+
+    wait_for_end();
+    check_counters("flush sweep");
+    check_status(status, releases);
+  endtask
+
+  // Timestamp records whose time has bit 48 set leave with the bits 7:4 of
+  // IRQ_STATUS enabled, and must set none of them.
+  task automatic check_timestamp_flags();
+    string dir;
+    logic [31:0] stamp_counts [7];
+    logic [31:0] status;
+    logic [31:0] releases;
+    int lane_counts [4];
+
+    dir = {case_dir, "/timestamps"};
+    read_counts(dir, stamp_counts);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = stamp_counts[1 + k];
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
+    ahb.write(ADDR_MERGE_CLEAR, 32'h1);
+    ahb.write(ADDR_COUNT_CLEAR, 32'h1);
+    trace.stalls = 0;
+    for (int k = 0; k < 4; k++)
+      trace.lane_beats[k] = 0;
+    trace.load(dir, stamp_counts[0]);
+    capture.load(dir, stamp_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.start(1'b1);
+    wait_for_end();
+    check_counters("timestamps with bit 48 set");
+    check_status(status, releases);
+    ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   // pairs.hex gives for each paired beat its number, the mask of the two
   // lanes that get the same bytes in it, and the records of each lane
   // before it. The trace pauses after each paired beat until every record
@@ -968,6 +1132,727 @@ module tdu_tb;
       fail($sformatf("trace never stalled during %0d vector-table reads, so the window would hide lost cycles", reads));
   endtask
 
+  // Trace-stall interrupt. The stall case fills lane 0 while the capture
+  // output is closed, so trc_ready stays low, and each run is then a number of
+  // edges with trc_valid high. runs.hex gives the count of the model's runs
+  // and for each the STALL_LIMIT written, the run's length and the edge of
+  // the run at which bit 10 is set (0 for none).
+  localparam int STALL_FIELDS = 3;
+  localparam int STALL_RUNS_MAX = 16;
+  localparam int FILL_RUN = 1000;
+  localparam int FILL_CYCLES = 6000;
+
+  // irq may show a status bit from the second hclk edge after it is set, past
+  // the two synchronizer stages. The fourth edge leaves room for a core cycle
+  // ahead of the synchronizer and for the clock phases.
+  localparam int IRQ_EDGES_MIN = 2;
+  localparam int IRQ_EDGES_MAX = 4;
+  localparam real IRQ_MARGIN = 10 * HCLK_PERIOD;
+
+  int stall_counts [7];
+  int irq_edges;
+
+  task automatic next_core_sample();
+    @(posedge core_late);
+    #(core_quarter / 2);
+  endtask
+
+  // time of edge n of the current run, the first edge being 1
+  function automatic real run_edge(input int n);
+    return trace.run_first_time + core_quarter + real'(n - 1) * core_period;
+  endfunction
+
+  task automatic start_run(input int edges, input string what);
+    between_core_edges();
+    trace.stall_edges = edges;
+    for (int i = 0; i < 4 && trace.run_length == 0; i++)
+      next_core_sample();
+    if (trace.run_length == 0)
+      fail($sformatf("%s: no stalled edge after trc_valid rose", what));
+  endtask
+
+  task automatic wait_run_length(input int edges, input string what);
+    while (trace.run_length > 0 && trace.run_length < edges)
+      next_core_sample();
+    if (trace.run_length < edges)
+      fail($sformatf("%s: run ended at %0d edges before reaching %0d", what, trace.last_run, edges));
+  endtask
+
+  task automatic end_run(input int edges, input string what);
+    while (trace.run_length > 0 || trace.stall_edges > 0)
+      next_core_sample();
+    if (edges > 0 && trace.last_run != edges)
+      fail($sformatf("%s: run of %0d stalled edges at the pins, expected %0d", what, trace.last_run, edges));
+  endtask
+
+  // Watch bit 10 until a time. When expected, irq rises within the edges
+  // above, reads of IRQ_STATUS that end before the set time give 0 and reads
+  // that start after it give 1. Otherwise irq stays low and every read gives 0.
+  task automatic watch_bit10(input real set_time, input bit expected, input real end_time, input string what);
+    irq_edges = -1;
+    fork
+      begin
+        int edges;
+        bit reported;
+        edges = 0;
+        reported = 0;
+        while ($realtime < end_time && !(expected && edges >= IRQ_EDGES_MAX)) begin
+          @(posedge hclk_late);
+          if (expected && $realtime - 0.75 * HCLK_PERIOD > set_time)
+            edges++;
+          if (irq === 1'b1 && irq_edges < 0)
+            irq_edges = edges;
+          if (!reported && irq === 1'b1 && !expected) begin
+            fail($sformatf("%s: irq high with bit 10 expected clear", what));
+            reported = 1;
+          end else if (!reported && irq === 1'b1 && edges < IRQ_EDGES_MIN) begin
+            fail($sformatf("%s: irq high %0d hclk edges after bit 10 was set at %0.3f ns, expected %0d or more", what,
+                           edges, set_time, IRQ_EDGES_MIN));
+            reported = 1;
+          end else if (!reported && expected && edges >= IRQ_EDGES_MAX && irq !== 1'b1) begin
+            fail($sformatf("%s: irq not high %0d hclk edges after bit 10 was set", what, edges));
+            reported = 1;
+          end
+        end
+      end
+      begin
+        while ($realtime < end_time) begin
+          real started;
+          logic [31:0] value;
+          started = $realtime;
+          ahb.read(ADDR_IRQ_STATUS, value);
+          if (value[10] && !expected)
+            fail($sformatf("%s: IRQ_STATUS %08h read from %0.3f to %0.3f ns, bit 10 expected clear", what, value,
+                           started, $realtime));
+          if (value[10] && expected && $realtime < set_time)
+            fail($sformatf("%s: IRQ_STATUS %08h read from %0.3f to %0.3f ns, bit 10 set before %0.3f ns", what, value,
+                           started, $realtime, set_time));
+          if (!value[10] && expected && started > set_time)
+            fail($sformatf("%s: IRQ_STATUS %08h read from %0.3f ns, bit 10 not set at %0.3f ns", what, value,
+                           started, set_time));
+        end
+      end
+    join
+  endtask
+
+  task automatic clear_bit10(input string what);
+    int cycles;
+    ahb.write(ADDR_IRQ_STATUS, STALL_BIT);
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, $sformatf("%s: IRQ_STATUS after clearing bit 10", what));
+    ahb.wait_irq(1'b0, 6, cycles);
+    if (cycles < 0)
+      fail($sformatf("%s: irq still high after clearing bit 10", what));
+  endtask
+
+  // a lone run, with bit 10 set at edge set_edge of the run or never
+  task automatic stall_run(input logic [31:0] limit, input int length, input int set_edge, input string what);
+    real end_time;
+    logic [31:0] value;
+    extra_cycles += length;
+    ahb.write(ADDR_STALL_LIMIT, limit);
+    ahb.check(ADDR_STALL_LIMIT, limit & STALL_LIMIT_MASK, $sformatf("%s: STALL_LIMIT", what));
+    start_run(length, what);
+    end_time = run_edge(length + 2) + IRQ_MARGIN;
+    watch_bit10(run_edge(set_edge), set_edge > 0, end_time, what);
+    end_run(length, what);
+    if (set_edge > 0)
+      $display("%s: STALL_LIMIT %0d, %0d edges, bit 10 at edge %0d, irq high at hclk edge %0d after it", what,
+               limit & STALL_LIMIT_MASK, length, set_edge, irq_edges);
+    else
+      $display("%s: STALL_LIMIT %0d, %0d edges, bit 10 not set", what, limit & STALL_LIMIT_MASK, length);
+    ahb.read(ADDR_IRQ_STATUS, value);
+    if (value !== (set_edge > 0 ? STALL_BIT : 32'h0))
+      fail($sformatf("%s: IRQ_STATUS %08h after a run of %0d edges with STALL_LIMIT %0d", what, value, length,
+                     limit & STALL_LIMIT_MASK));
+    if (set_edge > 0)
+      clear_bit10(what);
+  endtask
+
+  // lane 0 full and trc_ready low, with trc_valid low once more
+  task automatic fill_lane(input string dir);
+    int lane_counts [4];
+    int started;
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = stall_counts[1 + k];
+    trace.load(dir, stall_counts[0]);
+    capture.load(dir, stall_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    capture.closed = 1;
+    trace.start(1'b0);
+    started = cycle;
+    while (trace.run_length < FILL_RUN && cycle - started < FILL_CYCLES)
+      next_core_sample();
+    if (trace.run_length < FILL_RUN)
+      fail($sformatf("stall case: trc_ready not low for %0d edges in a row with the capture output closed", FILL_RUN));
+    trace.stop_at = trace.next_beat;
+    end_run(0, "filling lane 0");
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a run of more than 1000 edges with STALL_LIMIT 0");
+  endtask
+
+  task automatic stall_writes_in_run();
+    logic [31:0] value;
+    int cycles;
+
+    // a limit below the run's length sets the bit two edges after the write, and only once a run
+    ahb.write(ADDR_STALL_LIMIT, 32'h0);
+    start_run(900, "limit written in a run");
+    wait_run_length(200, "limit written in a run");
+    ahb.write(ADDR_STALL_LIMIT, 32'd100);
+    ahb.check(ADDR_IRQ_STATUS, STALL_BIT, "IRQ_STATUS after writing a limit below the run's length");
+    ahb.wait_irq(1'b1, 6, cycles);
+    if (cycles < 0)
+      fail("irq not high after writing a limit below the run's length");
+    ahb.write(ADDR_IRQ_STATUS, STALL_BIT);
+    ahb.write(ADDR_STALL_LIMIT, 32'd50);
+    ahb.wait_irq(1'b0, 6, cycles);
+    if (cycles < 0)
+      fail("irq still high after clearing bit 10 in its run");
+    watch_bit10(0.0, 1'b0, run_edge(900 + 2) + IRQ_MARGIN,
+                "limit written again after bit 10 was set and cleared in the run");
+    end_run(900, "limit written in a run");
+
+    // a limit ahead of the run's length is reached as if written before the run
+    ahb.write(ADDR_STALL_LIMIT, STALL_LIMIT_MASK);
+    start_run(700, "limit lowered in a run");
+    wait_run_length(100, "limit lowered in a run");
+    ahb.write(ADDR_STALL_LIMIT, 32'd300);
+    if (trace.run_length >= 290)
+      fail($sformatf("limit lowered in a run: the write ended at edge %0d, too late for the check", trace.run_length));
+    watch_bit10(run_edge(302), 1'b1, run_edge(702) + IRQ_MARGIN, "limit lowered to 300 in a run");
+    end_run(700, "limit lowered in a run");
+    clear_bit10("limit lowered in a run");
+
+    // 0 stops the bit until a later write in the run makes the limit reachable
+    ahb.write(ADDR_STALL_LIMIT, 32'd500);
+    start_run(1000, "limit 0 in a run");
+    wait_run_length(100, "limit 0 in a run");
+    ahb.write(ADDR_STALL_LIMIT, 32'h0);
+    if (trace.run_length >= 490)
+      fail($sformatf("limit 0 in a run: the write ended at edge %0d, too late for the check", trace.run_length));
+    watch_bit10(0.0, 1'b0, run_edge(600), "limit 0 written in a run");
+    ahb.write(ADDR_STALL_LIMIT, 32'd700);
+    if (trace.run_length >= 690)
+      fail($sformatf("limit 700 in a run: the write ended at edge %0d, too late for the check", trace.run_length));
+    watch_bit10(run_edge(702), 1'b1, run_edge(1002) + IRQ_MARGIN, "limit 700 written after 0 in a run");
+    end_run(1000, "limit 0 in a run");
+    clear_bit10("limit 0 in a run");
+
+    // past 65,536 edges a run is still at least 0xFFFF edges long
+    extra_cycles += 66000;
+    ahb.write(ADDR_STALL_LIMIT, 32'h0);
+    start_run(65800, "largest limit written late in a run");
+    watch_bit10(0.0, 1'b0, run_edge(65700), "largest limit written late in a run");
+    ahb.write(ADDR_STALL_LIMIT, STALL_LIMIT_MASK);
+    ahb.check(ADDR_IRQ_STATUS, STALL_BIT, "IRQ_STATUS after writing 0xFFFF at edge 65,700 of a run");
+    ahb.write(ADDR_IRQ_STATUS, STALL_BIT);
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared in a run of more than 0xFFFF edges");
+    end_run(65800, "largest limit written late in a run");
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS at the end of a run of 65,800 edges");
+  endtask
+
+  task automatic stall_clear_in_run();
+    int cycles;
+    ahb.write(ADDR_STALL_LIMIT, 32'd20);
+    start_run(900, "clear in a run");
+    watch_bit10(run_edge(22), 1'b1, run_edge(22) + IRQ_MARGIN, "clear in a run, setting");
+    ahb.write(ADDR_IRQ_STATUS, STALL_BIT);
+    ahb.wait_irq(1'b0, 6, cycles);
+    if (cycles < 0)
+      fail("irq still high after clearing bit 10 in its run");
+    if (trace.run_length == 0)
+      fail("clear in a run: the run ended before the clear");
+    watch_bit10(0.0, 1'b0, run_edge(900 + 2) + IRQ_MARGIN, "cleared in the run that set it");
+    end_run(900, "clear in a run");
+  endtask
+
+  task automatic stall_count_clear();
+    int first_edge;
+    int last_edge;
+    logic [31:0] value;
+    ahb.write(ADDR_STALL_LIMIT, 32'd300);
+    start_run(300, "COUNT_CLEAR in a run");
+    wait_run_length(100, "COUNT_CLEAR in a run");
+    first_edge = trace.run_length;
+    ahb.write(ADDR_COUNT_CLEAR, 32'h1);
+    last_edge = trace.run_length;
+    for (int k = 0; k < 4; k++)
+      trace.lane_beats[k] = 0;
+    watch_bit10(run_edge(302), 1'b1, run_edge(302) + IRQ_MARGIN, "COUNT_CLEAR in a run");
+    end_run(300, "COUNT_CLEAR in a run");
+    ahb.read(ADDR_STALLS, value);
+    if (int'(value) < 300 - last_edge - 1 || int'(value) > 300 - first_edge + 1)
+      fail($sformatf("STALLS %0d after a COUNT_CLEAR between edges %0d and %0d of a run of 300", value, first_edge,
+                     last_edge));
+    trace.stalls = value;
+    for (int k = 0; k < 4; k++)
+      ahb.check(ADDR_BEATS + 16'(4 * k), 32'h0, $sformatf("BEATS %0d after a COUNT_CLEAR in a run", k));
+    clear_bit10("COUNT_CLEAR in a run");
+  endtask
+
+  task automatic stall_ctrl_write();
+    ahb.write(ADDR_STALL_LIMIT, 32'd250);
+    start_run(250, "CTRL write in a run");
+    wait_run_length(30, "CTRL write in a run");
+    ahb.write(ADDR_CTRL, CTRL_RESET & ~32'h8);
+    ctrl_shadow = CTRL_RESET & ~32'h8;
+    ahb.write(ADDR_CTRL, CTRL_RESET);
+    ctrl_shadow = CTRL_RESET;
+    watch_bit10(run_edge(252), 1'b1, run_edge(252) + IRQ_MARGIN, "CTRL writes in a run");
+    end_run(250, "CTRL write in a run");
+    clear_bit10("CTRL write in a run");
+  endtask
+
+  // hresetn alone leaves the run and bit 10 as they are
+  task automatic stall_hresetn();
+    int cycles;
+
+    ahb.write(ADDR_STALL_LIMIT, 32'd400);
+    start_run(400, "hresetn in a run");
+    wait_run_length(20, "hresetn in a run");
+    between_hclk_edges();
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk_late);
+    between_hclk_edges();
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk_late);
+    ahb.check(ADDR_STALL_LIMIT, 32'd400, "STALL_LIMIT in the first cycle after hresetn");
+    ahb.check(ADDR_IRQ_ENABLE, STALL_BIT, "IRQ_ENABLE after hresetn in a run");
+    if (trace.run_length >= 390)
+      fail($sformatf("hresetn in a run: checks ended at edge %0d, too late for the next check", trace.run_length));
+    watch_bit10(run_edge(402), 1'b1, run_edge(402) + IRQ_MARGIN, "hresetn early in a run");
+    end_run(400, "hresetn in a run");
+    clear_bit10("hresetn in a run");
+
+    // bit 10 set while the AHB-Lite side is in reset
+    ahb.write(ADDR_STALL_LIMIT, 32'd100);
+    start_run(600, "hresetn over bit 10");
+    wait_run_length(20, "hresetn over bit 10");
+    between_hclk_edges();
+    hresetn = 1'b0;
+    wait_run_length(200, "hresetn over bit 10");
+    between_hclk_edges();
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk_late);
+    ahb.check(ADDR_IRQ_STATUS, STALL_BIT, "IRQ_STATUS in the first cycle after hresetn");
+    ahb.wait_irq(1'b1, 6, cycles);
+    if (cycles < 0)
+      fail("irq not high after hresetn with bit 10 set and enabled");
+    end_run(600, "hresetn over bit 10");
+    clear_bit10("hresetn over bit 10");
+  endtask
+
+  // No hclk cycle is given by which a write has passed to the core domain, so
+  // hresetn falls once irq shows the bit that the write sets while hreadyout
+  // is still low, and a write answered before that is tried again in a new
+  // run. A write cut before it has passed is left out, as no cycle is given
+  // at which it surely has not.
+  localparam int CUT_ATTEMPTS = 8;
+  localparam int CUT_RUN = 400;
+
+  task automatic stall_write_cut();
+    bit cut;
+    bit asserted;
+    logic [31:0] limit;
+    string what;
+
+    cut = 0;
+    for (int attempt = 0; attempt < CUT_ATTEMPTS && !cut; attempt++) begin
+      what = $sformatf("STALL_LIMIT write cut by hresetn, attempt %0d", attempt);
+      extra_cycles += CUT_RUN;
+      limit = 32'd60 + 32'(attempt);
+      ahb.write(ADDR_STALL_LIMIT, 32'h0);
+      start_run(CUT_RUN, what);
+      wait_run_length(100, what);
+      if (irq !== 1'b0)
+        fail($sformatf("%s: irq high before the write", what));
+
+      // the limit is below the run's length, so the write sets bit 10
+      asserted = 0;
+      fork
+        ahb.write_or_cut(ADDR_STALL_LIMIT, limit, cut);
+        begin
+          wait (ahb.waiting);
+          while (ahb.waiting && !asserted) begin
+            @(posedge hclk_late);
+            if (ahb.waiting && hreadyout === 1'b0 && irq === 1'b1) begin
+              #(0.2);
+              hresetn = 1'b0;
+              asserted = 1;
+            end
+          end
+        end
+      join
+      if (cut != asserted)
+        fail($sformatf("%s: the write was %s, but hresetn %s", what, cut ? "cut" : "answered",
+                       asserted ? "fell in its data phase" : "stayed high"));
+
+      if (cut) begin
+        repeat (8) @(posedge hclk_late);
+        between_hclk_edges();
+        hresetn = 1'b1;
+        repeat (2) @(negedge hclk_late);
+        ahb.check(ADDR_STALL_LIMIT, limit,
+                  "STALL_LIMIT in the first cycle after hresetn cut a write to it that had passed to the core domain");
+        ahb.check(ADDR_IRQ_STATUS, STALL_BIT, "IRQ_STATUS after hresetn cut a STALL_LIMIT write that set bit 10");
+        $display("%s: hresetn fell with irq high and hreadyout low, STALL_LIMIT %0d after it", what, limit);
+      end
+      end_run(CUT_RUN, what);
+      clear_bit10(what);
+    end
+    if (!cut)
+      fail($sformatf("irq never rose before the response in %0d STALL_LIMIT writes, so hresetn cut none of them",
+                     CUT_ATTEMPTS));
+  endtask
+
+  // a core reset ends the run, clears STALL_LIMIT and the interrupt registers, and the trace stops
+  task automatic core_reset_in_run();
+    between_core_edges();
+    core_rst_n = 1'b0;
+    wait_core(20);
+    between_core_edges();
+    core_rst_n = 1'b1;
+    ctrl_shadow = CTRL_RESET;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  task automatic stall_core_resets(input string dir, input logic [31:0] runs [STALL_FIELDS * STALL_RUNS_MAX + 1]);
+    int cycles;
+
+    // with bit 10 set and enabled, first access STALL_LIMIT
+    ahb.write(ADDR_STALL_LIMIT, 32'd30);
+    start_run(3000, "core reset with bit 10 set");
+    watch_bit10(run_edge(32), 1'b1, run_edge(32) + IRQ_MARGIN, "core reset with bit 10 set");
+    core_reset_in_run();
+    ahb.check(ADDR_STALL_LIMIT, 32'h0, "STALL_LIMIT in the first cycle after core reset");
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after core reset in a run");
+    ahb.check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset in a run");
+    ahb.wait_irq(1'b0, 6, cycles);
+    if (cycles < 0)
+      fail("irq high after core reset");
+    trace.stall_edges = 0;
+    trace.stop_at = trace.next_beat;
+    end_run(0, "core reset with bit 10 set");
+
+    // after the reset runs count from their first stalled edge
+    fill_lane(dir);
+    ahb.write(ADDR_IRQ_ENABLE, STALL_BIT);
+    for (int e = 0; e < int'(runs[0]); e++)
+      if (runs[1 + STALL_FIELDS * e + 1] < FILL_RUN)
+        stall_run(runs[1 + STALL_FIELDS * e], runs[1 + STALL_FIELDS * e + 1], runs[1 + STALL_FIELDS * e + 2],
+                  $sformatf("stall run %0d after core reset", e));
+
+    // before the limit is reached, first access IRQ_STATUS
+    ahb.write(ADDR_STALL_LIMIT, 32'd45);
+    start_run(3000, "core reset early in a run");
+    wait_run_length(20, "core reset early in a run");
+    core_reset_in_run();
+    ahb.check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS in the first cycle after core reset");
+    ahb.check(ADDR_STALL_LIMIT, 32'h0, "STALL_LIMIT after core reset early in a run");
+    if (irq !== 1'b0)
+      fail("irq high after core reset early in a run");
+    trace.stall_edges = 0;
+    trace.stop_at = trace.next_beat;
+    end_run(0, "core reset early in a run");
+  endtask
+
+  task automatic check_stall_interrupt();
+    string dir;
+    logic [31:0] runs [STALL_FIELDS * STALL_RUNS_MAX + 1];
+    logic [31:0] status;
+    logic [31:0] releases;
+    int lane_counts [4];
+
+    dir = {case_dir, "/stall"};
+    read_counts(dir, stall_counts);
+    $readmemh({dir, "/runs.hex"}, runs);
+    if (runs[0] > STALL_RUNS_MAX) begin
+      fail($sformatf("%0d stall runs in runs.hex, the bench holds %0d", runs[0], STALL_RUNS_MAX));
+      runs[0] = STALL_RUNS_MAX;
+    end
+    extra_cycles += 8 * FILL_CYCLES;
+
+    // the model's runs
+    fill_lane(dir);
+    ahb.write(ADDR_IRQ_ENABLE, STALL_BIT);
+    for (int e = 0; e < int'(runs[0]); e++)
+      stall_run(runs[1 + STALL_FIELDS * e], runs[1 + STALL_FIELDS * e + 1], runs[1 + STALL_FIELDS * e + 2],
+                $sformatf("stall run %0d", e));
+
+    // requests that meet a run
+    stall_writes_in_run();
+    stall_clear_in_run();
+    stall_count_clear();
+    stall_ctrl_write();
+    stall_hresetn();
+    stall_write_cut();
+    stall_core_resets(dir, runs);
+
+    // the stall case drains with the output open
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = stall_counts[1 + k];
+    trace.load(dir, stall_counts[0]);
+    capture.load(dir, stall_counts[0], lane_counts, CTRL_RESET, CTRL_RESET);
+    capture.closed = 0;
+    ahb.write(ADDR_COUNT_CLEAR, 32'h1);
+    trace.stalls = 0;
+    for (int k = 0; k < 4; k++)
+      trace.lane_beats[k] = 0;
+    trace.start(1'b1);
+    wait_for_end();
+    check_counters("stall case");
+    check_status(status, releases);
+  endtask
+
+  // The implicit commit case follows the specfull case after a core reset,
+  // with no gaps in the trace and the capture output always ready.
+  localparam int SPAN_SKIP = 200;
+  localparam int SPAN_CYCLES = 2000;
+
+  task automatic run_implicit_rate();
+    string dir;
+    int lane_counts [4];
+    int first;
+    int beats;
+
+    dir = {case_dir, "/implicit"};
+    read_counts(dir, counts_next);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = counts_next[1 + k];
+    extra_cycles += cycle - run_start_cycle;
+    core_reset_in_run();
+    trace.load(dir, counts_next[0]);
+    capture.load(dir, counts_next[0], lane_counts, CTRL_RESET, CTRL_RESET);
+    capture.pressure = 0;
+    trace.start(1'b0);
+
+    // beats at the pins over a span of cycles from the first beat
+    wait_accepted(1);
+    wait_core(SPAN_SKIP);
+    first = trace.lane_beats[0];
+    wait_core(SPAN_CYCLES);
+    beats = trace.lane_beats[0] - first;
+    $display("implicit commit case: %0d beats in %0d cycles from cycle %0d", beats, SPAN_CYCLES, SPAN_SKIP);
+    if (beats < SPAN_CYCLES)
+      fail($sformatf("implicit commit case: %0d beats in %0d cycles, expected %0d", beats, SPAN_CYCLES, SPAN_CYCLES));
+
+    wait_for_end();
+    end_checks("implicit commit case");
+  endtask
+
+  // Return latency. tries.hex gives the number of tries and then eleven
+  // fields for each, as the generator lists them. Only committed records
+  // leave a lane, so the pins see the window write of the commit in the
+  // return's last beat, which follows the return's own write by one cycle
+  // unless a stall falls between the two. That beat reaches the lane's input
+  // port three edges after it is accepted, and the try's first record is
+  // sampled on cap_tdata nine cycles after the commit's window write.
+  localparam int TRY_FIELDS = 11;
+  localparam int TRIES_MAX = 512;
+  localparam int TRY_NONE = 0;
+  localparam int TRY_READ = 1;
+  localparam int TRY_WRITE = 2;
+  localparam int SHAPE_ALONE = 0;
+  localparam int SHAPE_CONFLICT = 1;
+  localparam int PATH_CYCLES = 12;
+  localparam int RETURN_CYCLES = 6;
+  localparam int LATENCY_MAX = 16;
+  localparam int PIN_RECORDS = 4096;
+  localparam int ACCESS_WAIT = 64;
+  localparam int TRY_SETTLE = 16;
+  localparam int PIN_BEATS = 32768;
+
+  int pin_cycle;
+  int pin_beats;
+  int pin_records [4];
+  int beat_cycle [PIN_BEATS];
+  int record_cycle [4 * PIN_RECORDS];
+
+  initial begin
+    pin_cycle = 0;
+    pin_beats = 0;
+    for (int k = 0; k < 4; k++)
+      pin_records[k] = 0;
+  end
+
+  // beats and records at the pins, by their own count of core samples
+  always @(posedge core_late) begin
+    pin_cycle++;
+    if (trc_valid === 1'b1 && trc_ready === 1'b1) begin
+      if (pin_beats < PIN_BEATS)
+        beat_cycle[pin_beats] = pin_cycle;
+      pin_beats++;
+    end
+    if (cap_tvalid === 1'b1 && cap_tready === 1'b1)
+      for (int j = 0; j < 4; j++)
+        if (cap_tkeep[8 * j] === 1'b1) begin
+          int lane;
+          lane = int'(cap_tdata[64 * j + 58 +: 2]);
+          if (pin_records[lane] < PIN_RECORDS)
+            record_cycle[lane * PIN_RECORDS + pin_records[lane]] = pin_cycle;
+          pin_records[lane]++;
+        end
+  end
+
+  // try classes
+  localparam int CLASSES = 5;
+  localparam int CLASS_ALONE = 0;
+  localparam int CLASS_VECTOR = 1;
+  localparam int CLASS_CONTROL = 2;
+  localparam int CLASS_STACK = 3;
+  localparam int CLASS_BOTH = 4;
+
+  function automatic string class_name(input int number);
+    case (number)
+      CLASS_ALONE: return "return alone";
+      CLASS_VECTOR: return "vector-table access";
+      CLASS_CONTROL: return "burst without stack conflict";
+      CLASS_STACK: return "stack conflict";
+      default: return "stack conflict and vector-table access";
+    endcase
+  endfunction
+
+  // the cycles of each class that a try may take, from the exact figure up
+  function automatic int class_low(input int number);
+    return (number == CLASS_STACK) ? RETURN_CYCLES + 1 : RETURN_CYCLES;
+  endfunction
+
+  function automatic int class_high(input int number);
+    case (number)
+      CLASS_ALONE: return RETURN_CYCLES;
+      CLASS_CONTROL: return RETURN_CYCLES;
+      CLASS_BOTH: return RETURN_CYCLES + 2;
+      default: return RETURN_CYCLES + 1;
+    endcase
+  endfunction
+
+  task automatic run_latency_tries();
+    logic [31:0] tries [1 + TRY_FIELDS * TRIES_MAX];
+    int try_count;
+    int tally [CLASSES][LATENCY_MAX];
+    int class_tries [CLASSES];
+    int worst;
+    int total;
+
+    for (int i = 0; i <= TRY_FIELDS * TRIES_MAX; i++)
+      tries[i] = '0;
+    $readmemh({case_dir, "/tries.hex"}, tries);
+    try_count = tries[0];
+    if (try_count > TRIES_MAX) begin
+      fail($sformatf("%0d latency tries, the bench holds %0d", try_count, TRIES_MAX));
+      try_count = TRIES_MAX;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      class_tries[c] = 0;
+      for (int n = 0; n < LATENCY_MAX; n++)
+        tally[c][n] = 0;
+    end
+    worst = 0;
+    total = 0;
+    pin_beats = 0;
+    for (int k = 0; k < 4; k++)
+      pin_records[k] = 0;
+
+    for (int t = 0; t < try_count; t++) begin
+      int base;
+      int lane;
+      int last_beat;
+      int first_record;
+      int record;
+      int kind;
+      int lead;
+      int number;
+      int latency;
+      int waited;
+      int shape;
+      bit access_done;
+      logic [15:0] address;
+      logic [31:0] data;
+      base = 1 + TRY_FIELDS * t;
+      lane = tries[base + 2];
+      last_beat = tries[base + 3];
+      first_record = tries[base + 4];
+      record = tries[base + 5];
+      kind = tries[base + 6];
+      address = tries[base + 7][15:0];
+      data = tries[base + 8];
+      lead = tries[base + 9];
+      shape = tries[base + 10];
+
+      // every earlier record out
+      trace.stop_at = tries[base];
+      wait_accepted(tries[base]);
+      while (pin_records[lane] < first_record)
+        @(posedge core_late);
+      wait_core(TRY_SETTLE);
+
+      // the access starts, then the return follows after the lead
+      access_done = 1;
+      if (kind != TRY_NONE) begin
+        access_done = 0;
+        fork
+          begin
+            if (kind == TRY_READ)
+              ahb.check(address, data, $sformatf("try %0d: vector word", t));
+            else
+              ahb.write(address, data);
+            access_done = 1;
+          end
+        join_none
+        waited = 0;
+        do begin
+          @(posedge core_late);
+          waited++;
+        end while (!(hsel === 1'b1 && htrans === 2'b10) && waited < ACCESS_WAIT);
+        if (waited >= ACCESS_WAIT)
+          fail($sformatf("try %0d: no address phase for the access to %04h", t, address));
+      end
+      wait_core(lead);
+      trace.stop_at = tries[base + 1];
+      wait_accepted(tries[base + 1]);
+      while (!access_done)
+        @(posedge core_late);
+      while (pin_records[lane] <= record)
+        @(posedge core_late);
+
+      if (record >= PIN_RECORDS || last_beat >= PIN_BEATS) begin
+        fail($sformatf("try %0d: record %0d or beat %0d past the bench's tables", t, record, last_beat));
+        continue;
+      end
+      latency = record_cycle[lane * PIN_RECORDS + first_record] - beat_cycle[last_beat] - PATH_CYCLES;
+      if (shape == SHAPE_ALONE)
+        number = (kind == TRY_NONE) ? CLASS_ALONE : CLASS_VECTOR;
+      else if (shape == SHAPE_CONFLICT)
+        number = (kind == TRY_NONE) ? CLASS_STACK : CLASS_BOTH;
+      else
+        number = CLASS_CONTROL;
+      class_tries[number]++;
+      total++;
+      if (latency >= 0 && latency < LATENCY_MAX)
+        tally[number][latency]++;
+      if (latency > worst)
+        worst = latency;
+      if (latency < class_low(number) || latency > class_high(number))
+        fail($sformatf("try %0d (%s, lane %0d, lead %0d): return to window in %0d cycles, expected %0d to %0d",
+                       t, class_name(number), lane, lead, latency, class_low(number), class_high(number)));
+    end
+
+    // results
+    for (int c = 0; c < CLASSES; c++) begin
+      string line;
+      line = "";
+      for (int n = 0; n < LATENCY_MAX; n++)
+        if (tally[c][n] > 0)
+          line = {line, $sformatf(", %0d in %0d cycles", tally[c][n], n)};
+      $display("return to window, %s: %0d tries%s", class_name(c), class_tries[c], line);
+    end
+    $display("FIGURE return_to_window_cycles %0d", worst);
+    if (total == 0)
+      fail("no latency try in the case");
+    if (tally[CLASS_VECTOR][RETURN_CYCLES + 1] == 0)
+      fail("no vector-table access delayed a return");
+    if (tally[CLASS_BOTH][RETURN_CYCLES + 2] == 0)
+      fail("no return met both a vector-table access and the stack conflict");
+  endtask
+
   task automatic run_case();
     int lane_counts [4];
     logic [31:0] ctrl_start;
@@ -998,11 +1883,11 @@ module tdu_tb;
     if (!capture.order_enabled)
       $display("note: lane time steps back in this case, so merge order is not checked");
 
-    // the restart episodes pace the trace themselves
-    if (test_name == "restart")
+    // the restart episodes and the latency tries pace the trace themselves
+    if (test_name == "restart" || test_name == "latency")
       trace.stop_at = 0;
-    trace.start(!throughput);
-    capture.pressure = !throughput && test_name != "restart";
+    trace.start(!throughput && test_name != "latency");
+    capture.pressure = !throughput && test_name != "restart" && test_name != "latency";
 
     // traffic
     if (test_name == "restart") begin
@@ -1023,6 +1908,10 @@ module tdu_tb;
     end
     if (test_name == "returns")
       read_vectors_in_traffic();
+    if (test_name == "latency") begin
+      run_latency_tries();
+      trace.stop_at = trace.MAX_BEATS;
+    end
 
     wait_for_end();
 
@@ -1046,6 +1935,8 @@ module tdu_tb;
     if (test_name == "registers") begin
       check_counters("registers");
       check_registers_end();
+      check_stall_interrupt();
+      check_timestamp_flags();
     end else begin
       logic [31:0] status;
       logic [31:0] releases;
@@ -1056,9 +1947,26 @@ module tdu_tb;
       if (test_name == "staggered" && status[9:8] != 2'b00)
         fail($sformatf("IRQ_STATUS %08h, a flush or release in a case whose timestamps rise and are committed at once",
                        status));
-      if (test_name == "restart")
+      if (test_name == "restart") begin
         check_merge_clear(test_name);
+        run_flush_sweep();
+      end
     end
+
+    if (test_name == "specfull")
+      run_implicit_rate();
+  endtask
+
+  // a second case in the same run starts from a core reset
+  task automatic reset_between_cases();
+    between_core_edges();
+    core_rst_n = 1'b0;
+    wait_core(8);
+    ctrl_shadow = CTRL_RESET;
+    between_core_edges();
+    core_rst_n = 1'b1;
+    wait_core(6);
+    repeat (4) @(posedge hclk_late);
   endtask
 
   task automatic finish_run();
@@ -1095,6 +2003,11 @@ module tdu_tb;
       run_resets();
     else
       run_case();
+    if ($value$plusargs("next=%s", next_name)) begin
+      reset_between_cases();
+      test_name = next_name;
+      run_case();
+    end
     finish_run();
   end
 

@@ -34,6 +34,8 @@ module tdu_tb_ahb (
   int low_run;
   int high_run;
   bit blocked;
+  bit waiting;
+  bit cut;
   logic selected;
 
   initial begin
@@ -45,6 +47,8 @@ module tdu_tb_ahb (
     low_run = 0;
     high_run = 0;
     blocked = 0;
+    waiting = 0;
+    cut = 0;
     selected = 1'b0;
     hsel = 1'b0;
     haddr = '0;
@@ -120,8 +124,17 @@ module tdu_tb_ahb (
     first_error = 0;
     error = 0;
     rdata = '0;
+    cut = 0;
+    waiting = 1;
     forever begin
       @(posedge hclk_late);
+
+      // a master in reset gives the transfer up
+      if (hresetn !== 1'b1) begin
+        cut = 1;
+        break;
+      end
+
       if ($isunknown(hreadyout) || $isunknown(hresp)) begin
         fail($sformatf("%s: hreadyout %b hresp %b", what, hreadyout, hresp));
       end else if (hreadyout) begin
@@ -152,6 +165,9 @@ module tdu_tb_ahb (
         $finish;
       end
     end
+    waiting = 0;
+    if (cut)
+      return;
     if (waited > longest_wait)
       longest_wait = waited;
     transfers++;
@@ -187,6 +203,16 @@ module tdu_tb_ahb (
     logic [31:0] unused;
     bit error;
     transfer(1'b1, addr, data, WORD, unused, error);
+    if (error)
+      fail($sformatf("write %04h: ERROR response", addr));
+  endtask
+
+  // a write that hresetn may cut in its data phase
+  task automatic write_or_cut(input logic [15:0] addr, input logic [31:0] data, output bit was_cut);
+    logic [31:0] unused;
+    bit error;
+    transfer(1'b1, addr, data, WORD, unused, error);
+    was_cut = cut;
     if (error)
       fail($sformatf("write %04h: ERROR response", addr));
   endtask

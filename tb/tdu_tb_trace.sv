@@ -22,6 +22,12 @@ module tdu_tb_trace (
   bit offer_pad;
   bit presenting_pad;
 
+  // stall runs: edges with trc_valid high and trc_ready low, the core domain out of reset
+  int stall_edges;
+  int run_length;
+  int last_run;
+  real run_first_time;
+
   int cycle;
   int lane_beats [4];
   int stalls;
@@ -57,6 +63,10 @@ module tdu_tb_trace (
     gaps = 0;
     offer_pad = 0;
     presenting_pad = 0;
+    stall_edges = 0;
+    run_length = 0;
+    last_run = 0;
+    run_first_time = 0.0;
     cycle = 0;
     stalls = 0;
     failures = 0;
@@ -191,6 +201,15 @@ module tdu_tb_trace (
       stalls++;
     end
 
+    if (checking && !blocked && trc_valid && trc_ready !== 1'b1) begin
+      if (run_length == 0)
+        run_first_time = $realtime;
+      run_length++;
+    end else if (run_length > 0) begin
+      last_run = run_length;
+      run_length = 0;
+    end
+
     if (transfer) begin
       if (blocked)
         fail("beat accepted while the core domain is in reset");
@@ -230,6 +249,10 @@ module tdu_tb_trace (
       trc_valid = 1'b1;
       trc_data = '0;
       presenting_pad = 1;
+    end else if (stall_edges > 0) begin
+      stall_edges--;
+      trc_valid = 1'b1;
+      trc_data = beats[next_beat];
     end else if (running && next_beat < beat_total && next_beat < stop_at) begin
       trc_valid = gaps ? (random_state[3:0] != 4'd0) : 1'b1;
       trc_data = beats[next_beat];

@@ -166,7 +166,7 @@ module spec_window_tb;
       live_timestamps++;
       quiet_cycles = 0;
     end
-    if (speculative_count == WINDOW_RECORDS) begin
+    if (speculative_count == IMPLICIT_COMMIT_RECORDS) begin
       commit_all(IMPLICIT);
       return 1'b1;
     end
@@ -189,6 +189,7 @@ module spec_window_tb;
   int event_cancel_two_ranges = 0;
   int event_with_flush = 0;
   int event_with_implicit = 0;
+  int second_alone_implicit = 0;
   int implicit_commits = 0;
   int flushes = 0;
   int commits_waited = 0;
@@ -314,7 +315,7 @@ module spec_window_tb;
             fail($sformatf("first slot (%s) taken while the rules hold it back, %0d ranges wait",
                            lead ? (current.cancel ? "lead cancel" : "lead commit") : current.kind[0] == COMMIT ? "commit" : "record",
                            range_count()));
-          if (lead && speculative_count >= WINDOW_RECORDS - 2)
+          if (lead && speculative_count >= IMPLICIT_COMMIT_RECORDS - 2)
             lead_near_full++;
           if (lead && current.cancel) begin
             if (range_count() >= 2)
@@ -339,7 +340,7 @@ module spec_window_tb;
       if (pending_second && (take_first || !pending_first)) begin
         full_second = current.kind[1] == RECORD && occupied >= WINDOW_RECORDS;
         if (tail) begin
-          implicit_second = speculative_count + 1 == WINDOW_RECORDS;
+          implicit_second = speculative_count + 1 == IMPLICIT_COMMIT_RECORDS;
           wait_second = window.size() >= WINDOW_RECORDS
                         || (!current.cancel && !implicit_second
                             && (range_count() >= 2 || (ranges_start >= 1 && (flush_now || implicit_first))));
@@ -382,6 +383,8 @@ module spec_window_tb;
         end
       end
       implicit_commits += int'(implicit_first) + int'(implicit_second);
+      if (implicit_second && !pending_first)
+        second_alone_implicit++;
       if (current_valid && current.event_on && (implicit_first || implicit_second))
         event_with_implicit++;
 
@@ -726,27 +729,27 @@ module spec_window_tb;
     drain();
     reached("lead cancel with a flush", event_with_flush - earlier);
 
-    restart("tail commit, the first record fills the window");
+    restart("tail commit, the first record commits implicitly");
     read_enable = 1'b1;
-    records(WINDOW_RECORDS - 1);
+    records(IMPLICIT_COMMIT_RECORDS - 1);
     earlier = event_with_implicit;
     pairs.push_back(make_event(1'b0, 1'b1));
     idle();
     drain();
     reached("tail commit in the cycle of the first record's implicit commit", event_with_implicit - earlier);
 
-    restart("tail commit, the second record fills the window");
+    restart("tail commit, the second record commits implicitly");
     read_enable = 1'b1;
-    records(WINDOW_RECORDS - 2);
+    records(IMPLICIT_COMMIT_RECORDS - 2);
     earlier = event_with_implicit;
     pairs.push_back(make_event(1'b0, 1'b1));
     idle();
     drain();
     reached("tail commit with the second record's implicit commit", event_with_implicit - earlier);
 
-    restart("tail cancel, the first record fills the window");
+    restart("tail cancel, the first record commits implicitly");
     read_enable = 1'b1;
-    records(WINDOW_RECORDS - 1);
+    records(IMPLICIT_COMMIT_RECORDS - 1);
     earlier = event_with_implicit;
     pairs.push_back(make_event(1'b1, 1'b1));
     idle();
@@ -754,24 +757,38 @@ module spec_window_tb;
     reached("tail cancel in the cycle of the first record's implicit commit", event_with_implicit - earlier);
 
 
-    // a lead event clears the speculation ahead of its records, so neither fills the window
-    restart("lead commit, the window one record short of full");
+    // a lead event clears the speculation ahead of its records, so neither commits implicitly
+    restart("lead commit, one record short of the implicit commit");
     read_enable = 1'b1;
-    records(WINDOW_RECORDS - 1);
+    records(IMPLICIT_COMMIT_RECORDS - 1);
     earlier = lead_near_full;
     pairs.push_back(make_event(1'b0, 1'b0));
     idle();
     reached("lead commit ahead of a nearly full window", lead_near_full - earlier);
     drain();
 
-    restart("lead cancel, the window two records short of full");
+    restart("lead cancel, two records short of the implicit commit");
     read_enable = 1'b1;
-    records(WINDOW_RECORDS - 2);
+    records(IMPLICIT_COMMIT_RECORDS - 2);
     earlier = lead_near_full;
     pairs.push_back(make_event(1'b1, 1'b0));
     idle();
     reached("lead cancel ahead of a nearly full window", lead_near_full - earlier);
     records(2);
+    drain();
+
+    // Committed records that are not read fill the window, so the second
+    // record of the pair waits alone for space and then commits implicitly.
+    restart("second record alone at the implicit commit");
+    records(WINDOW_RECORDS - IMPLICIT_COMMIT_RECORDS + 1);
+    single(COMMIT);
+    records(IMPLICIT_COMMIT_RECORDS - 2);
+    earlier = second_alone_implicit;
+    pairs.push_back(make_pair(RECORD, RECORD));
+    step(4);
+    read_enable = 1'b1;
+    idle();
+    reached("second record alone at the implicit commit", second_alone_implicit - earlier);
     drain();
   endtask
 
