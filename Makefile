@@ -92,7 +92,7 @@ build/%/4_cts.odb: build/%/3_place.odb $$(BACK_FILES_$$*)
 build/%/5_1_grt.odb: build/%/4_cts.odb
 	$(call flow,$*) do-5_1_grt
 
-build/%/5_2_route.odb: build/%/5_1_grt.odb
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/scripts/route_repair.tcl
 	$(call flow,$*) do-5_2_route
 
 build/%/5_route.odb: build/%/5_2_route.odb
@@ -270,4 +270,3 @@ runs/tdu_lane_congestion_$(CONGESTION_TAG).png: $(CONGESTION_FROM)/5_1_grt.def $
 
 include flow/tdu_top/top.mk
 include flow/handoff.mk
-include eco/eco1.mk

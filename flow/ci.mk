@@ -1,9 +1,9 @@
 # continuous integration, aimed at 20 minutes on 8 threads
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-model ci-bench ci-eco1 ci-top-early
+.PHONY: ci ci-model ci-bench ci-top-early
 
-CI_STEPS = ci-model window-test ci-bench ci-eco1 ci-lane equiv-lane early-merge ci-top-early
+CI_STEPS = ci-model window-test ci-bench ci-lane equiv-lane early-merge ci-top-early
 
 # every step runs, and the last line counts them
 ci:
@@ -23,11 +23,6 @@ ci-bench:
 	signoff run signoff/tdu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tdu_top
 	signoff run signoff/tdu_lane.toml --only lock,design,bench --out $(CI_OUT)/tdu_lane
 	signoff run signoff/tdu_merge.toml --only lock,design,bench --out $(CI_OUT)/tdu_merge
-
-# the model's tests and the bench of ECO 1 on the patched copy of the sources
-ci-eco1: eco1-src
-	python3 -m pytest -q $(eco1_src)/model
-	signoff run signoff/tdu_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/tdu_top_eco1
 
 # the top's early run needs no partition views, so its netlist is synthesized here with the
 # partitions as black boxes, and the views' paths point at nothing

@@ -37,3 +37,8 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 # port buffers of the plain flavour: no port path needs SLVT
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
+
+# routing
+# a net that the detailed route leaves with violations is routed again with its neighbours
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_REPAIR_MARGIN = 2

@@ -1,10 +1,9 @@
-# hand-off views of every level in build/handoff/<level>, after make signoff; the top's come from
-# its build after ECO 1, the partitions' from their release builds
+# hand-off views of every level in build/handoff/<level>, after make signoff
 HANDOFF_LEVELS = tdu_lane tdu_merge tdu_top
 HANDOFF_KINDS = .gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc
 handoff = build/handoff
 handoff_files = $(foreach level,$(2),$(handoff)/$(level)/$(level)$(1))
-handoff_build = $(if $(filter tdu_top,$(1)),tdu_top_eco1,$(1))
+handoff_build = $(1)
 
 .PHONY: handoff
 
@@ -23,7 +22,7 @@ $(call handoff_files,.v,$(HANDOFF_LEVELS)): $(handoff)/%.v: build/$$(call handof
 	cp $< $@
 
 # the top's layout must hold each partition's own, which the flow merges in
-$(handoff)/tdu_top/tdu_top.gds: build/tdu_top_eco1/6_final.gds $(foreach block,$(BLOCKS_tdu_top),build/$(block)/6_final.gds) scripts/check_merged_gds.py
+$(handoff)/tdu_top/tdu_top.gds: build/tdu_top/6_final.gds $(foreach block,$(BLOCKS_tdu_top),build/$(block)/6_final.gds) scripts/check_merged_gds.py
 	mkdir -p $(@D)
 	python3 scripts/check_merged_gds.py $< $(foreach block,$(BLOCKS_tdu_top),$(block)=build/$(block)/6_final.gds)
 	cp $< $@
@@ -61,12 +60,12 @@ $(call handoff_files,_ff.lib,$(BLOCKS_tdu_top)): $(handoff)/%_ff.lib: build/$$(n
 # the top's own, one corner a session
 top_handoff = $(handoff)/tdu_top
 $(top_handoff)/tdu_top.lef $(top_handoff)/tdu_top_ss.lib $(top_handoff)/tdu_top_tt.lib $(top_handoff)/tdu_top_ff.lib &: \
-		build/tdu_top_eco1/6_final.odb build/tdu_top_eco1/6_final.spef flow/scripts/write_top_views.tcl constraints/tdu_top.sdc
+		build/tdu_top/6_final.odb build/tdu_top/6_final.spef flow/scripts/write_top_views.tcl constraints/tdu_top.sdc
 	mkdir -p $(top_handoff)
 	rm -f $(top_handoff)/tdu_top.lef $(top_handoff)/tdu_top_*.lib
-	$(foreach corner,slow typical fast,$(call flow,tdu_top_eco1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_views.tcl \
-	RUN_LOG_NAME_STEM=handoff_views_$(corner) STAGE_ODB=$(CURDIR)/build/tdu_top_eco1/6_final.odb \
-	SPEF_FILE=$(CURDIR)/build/tdu_top_eco1/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc \
+	$(foreach corner,slow typical fast,$(call flow,tdu_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_views.tcl \
+	RUN_LOG_NAME_STEM=handoff_views_$(corner) STAGE_ODB=$(CURDIR)/build/tdu_top/6_final.odb \
+	SPEF_FILE=$(CURDIR)/build/tdu_top/6_final.spef SDC_SOURCE=$(CURDIR)/constraints/tdu_top.sdc \
 	VIEW_CORNER=$(corner) VIEWS_DIR=$(CURDIR)/$(top_handoff) && ) true
 	test -s $(top_handoff)/tdu_top.lef
 	$(foreach corner,ss tt ff,test -s $(top_handoff)/tdu_top_$(corner).lib && ) true

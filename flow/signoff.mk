@@ -1,11 +1,9 @@
 # every level from a clean checkout to GDS, each sign-off run whole and one at a time, then the
-# project's own scripts; then ECO 1 on the routed top, its own sign-off run and the same scripts on
-# the ECO'd top; every step runs, and the last line counts the misses
+# project's own scripts; every step runs, and the last line counts the misses
 SIGNOFF_STEPS = final-lane final-report-lane views-lane owncheck-lane signoff-lane \
 	final-merge final-report-merge views-merge owncheck-merge signoff-merge \
 	top-final top-taps top-flat owncheck-top hold-total signoff-top top-drop \
-	scan-shift-lane scan-shift-merge scan-shift-top reset-x-top \
-	eco1 signoff-eco1 eco1-taps eco1-flat eco1-owncheck eco1-hold-total eco1-drop eco1-scan-shift eco1-reset-x
+	scan-shift-lane scan-shift-merge scan-shift-top reset-x-top
 
 .PHONY: signoff signoff-lane signoff-merge signoff-top hold-total
 

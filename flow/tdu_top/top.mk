@@ -26,7 +26,7 @@ $(top_build)/4_cts.odb: $(top_build)/3_place.odb $(top_cts_scripts)
 # routing up to M7, then the final stage with its parasitics and netlist, and the layout merged
 # with the partitions' own
 top-route: $(top_build)/5_route.def
-$(top_build)/5_route.odb: $(top_build)/4_cts.odb flow/scripts/top_route.tcl
+$(top_build)/5_route.odb: $(top_build)/4_cts.odb flow/scripts/top_route.tcl flow/scripts/route_repair.tcl
 	$(top_flow) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(top_build)/6_final.def $(top_build)/6_final.gds
