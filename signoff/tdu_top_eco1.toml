@@ -67,7 +67,7 @@ reason = "acknowledge, ready and interrupt pending levels, each held for many co
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.xfer_write*", "u_ahb_slave.xfer_addr*", "u_ahb_slave.xfer_wdata*"]
-reason = "loaded one hclk cycle before the request rises and held until the acknowledge; the core side takes them only after the request has passed u_req_sync"
+reason = "loaded at the same hclk edge as the request and held until the acknowledge; the core side takes them only at the edge after u_req_sync shows the request, at least two core periods after its first stage could capture the request, and the constraints bound their delay to one core period (1,176 ps maximum delay from hclk to core_clk)"
 
 [[crossing]]
 scheme = "qualified"
