@@ -15,14 +15,6 @@ extracted, and the target stops where a level has no such extraction. The views 
 ``tdu_merge`` are the ones that the top was built on. The top is placed in the chip as a block, so
 it has its own abstract and timing models as well.
 
-From release 1.2 on, the top's views (``tdu_top.*``) are those of the top after ECO 1
-(``build/tdu_top_eco1``), and the partitions' views are release 1.1's, which ECO 1 does not change.
-For chip integration ECO 1 changes no port, pin, outline, partition or supply. It changes the
-netlist, the layout, the parasitics and the timing models of the top, and the register map seen by
-software: STALL_LIMIT at 0x0028, bit 10 of IRQ_STATUS and IRQ_ENABLE, and ID 0x54445502
-(Finfoot-TDU interface, Registers). One scan chain of the top is 37 registers longer, and its
-inversion is the opposite of release 1.1's (Test, below).
-
 =============================== ===================================================================
 file                            contents
 =============================== ===================================================================
@@ -160,8 +152,10 @@ reset             what it does alone                                first transf
 Trace input
 -----------
 
-The receive PHY's elastic buffer must present a beat only with
-``trc_valid`` and hold it until ``trc_ready``, which is a register output.
+The block takes ``trc_data`` only at a ``core_clk`` edge at which
+``trc_valid`` and ``trc_ready`` are both high, and ``trc_ready`` is a
+register output. While ``trc_ready`` is low, the receive PHY's elastic buffer
+may lower ``trc_valid`` or change the beat.
 A stream with nothing to send fills its slot with pad bytes, which cost no
 decode cycle. A lane sustains one slot per cycle under the conditions of
 the specification (Throughput).

@@ -65,10 +65,10 @@ dropped by the reset.
 
 The merge's count of stalled cycles (Finfoot-TDU specification, Merge,
 Stalls) is zero after a core reset, as it is after a record leaves. The
-first flush after a reset is therefore requested after 16 stalled cycles,
-as every later one is, and a record held back by a lane's speculative
-timestamp reaches ``cap_tdata`` as many cycles after its beat as it would
-later in the same traffic.
+first flush of the first stall after a reset is therefore sent after 16
+stalled cycles, as in every later stall, and a record held back by a lane's
+speculative timestamp reaches ``cap_tdata`` as many cycles after its beat as
+it would later in the same traffic.
 
 AHB-Lite
 ~~~~~~~~
@@ -107,8 +107,7 @@ lies in the ``core_clk`` domain.
 =========================== ======== ============ ======================================
 address                     access   reset        contents
 =========================== ======== ============ ======================================
-0x0000 ID                   RO       0x54445502   identification, 0x54445501 before
-                                                  release 1.2
+0x0000 ID                   RO       0x54445502   identification
 0x0004 CTRL                 RW       0x0000E40F   bits 3:0 lane enables, bits 15:8 slot
                                                   map (lane k reads slot bits 9+2k:8+2k)
 0x0008 IRQ_STATUS           RW1C     0            see below
@@ -120,11 +119,11 @@ address                     access   reset        contents
                                                   STALLS
 0x0028 STALL_LIMIT          RW       0            bits 15:0 stall run length at which
                                                   IRQ_STATUS bit 10 is set, 0 for never
-                                                  (ECO 1, from release 1.2)
 0x0030 + 4k RECORDS k       RO       0            records of lane k sent on the capture
                                                   output
 0x0040 RELEASES             RO       0            order releases of the merge
-0x0044 FLUSHES              RO       0            flush requests of the merge
+0x0044 FLUSHES              RO       0            cycles in which the merge sent a flush
+                                                  to one or more lanes
 0x004C MERGE_CLEAR          WO       0            writing 1 to bit 0 clears RECORDS,
                                                   RELEASES and FLUSHES
 0x1000 + 0x400k + 8i        RW       unknown      vector entry i of lane k, bits 31:0
@@ -133,8 +132,7 @@ address                     access   reset        contents
 
 Unused bits read 0. Write-only registers read 0. Every other address in
 0x0000 to 0x1FFF that the table does not name (0x002C and 0x0048 among them),
-and every address from 0x2000 up, gives ERROR. Before release 1.2, 0x0028 is
-not mapped either and gives ERROR.
+and every address from 0x2000 up, gives ERROR.
 
 BEATS and STALLS count one cycle after the event, and the merge counts
 RECORDS where a record leaves the merge, ahead of the top's capture register
@@ -149,10 +147,11 @@ be some cycles before it is taken on ``cap_tdata``.
 bit    event
 ====== =============================================================
 3:0    an error record of lane k left on the capture output
-7:4    a record of lane k with the speculative-history flag left
+7:4    a record of lane k other than a timestamp record left with the
+       speculative-history flag (bit 48) set
 8      the merge released a record out of order
-9      the merge requested a flush
-10     a stall run reached STALL_LIMIT edges (ECO 1, from release 1.2)
+9      the merge sent a flush to one or more lanes
+10     a stall run reached STALL_LIMIT edges
 ====== =============================================================
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE,
@@ -161,8 +160,7 @@ after a two-stage synchronizer into ``hclk``.
 Stall interrupt
 ~~~~~~~~~~~~~~~
 
-ECO 1, from release 1.2, adds STALL_LIMIT and IRQ_STATUS bit 10, and ID
-changes to 0x54445502. A stalled edge is a rising ``core_clk`` edge at which
+A stalled edge is a rising ``core_clk`` edge at which
 ``trc_valid`` is high and ``trc_ready`` is low at the pins while the core
 domain is out of reset, which is an edge that STALLS counts. A stall run is a
 sequence of consecutive stalled edges. With the first edge of a run counted
@@ -189,6 +187,10 @@ exception lookup and a write of the same entry  the lookup returns the whole old
                                                 whole new entry; which one is free
 cancel and a pop of the same context in one     the cancel acts first: the pointer is
 slot                                            restored, then the pop reads the SRAM
+merge flush and records, a commit or a cancel   the flush commits the records written
+taken by the lane's window in the same cycle    before its cycle. The entries taken in
+                                                that cycle act after it, so a cancel
+                                                among them removes only later records
 CTRL write and a beat in flight                 each beat is steered entirely by the old or
                                                 entirely by the new CTRL; beats already
                                                 accepted keep their lane
@@ -301,9 +303,10 @@ port              dir   width  function
 ``m_axis_tlast``  out   1      high on every beat
 ``cfg_*``         \     \      as on the lane; byte offsets 0x030 to 0x04F
 ``evt_error``     out   4      an error record of lane k left
-``evt_spec``      out   4      a flagged record of lane k left
+``evt_spec``      out   4      a record of lane k with the speculative-history
+                               flag left, timestamp records aside
 ``evt_release``   out   1      a record was released out of order
-``evt_flush``     out   1      a flush was requested
+``evt_flush``     out   1      a flush was sent to one or more lanes
 ``scan_en``,      in    1, 1,  as on the lane
 ``test_mode``,          2
 ``scan_in``

@@ -60,14 +60,16 @@ packet          header           bytes   payload
 pad             ``0x00``         1       none
 sync            ``0x01``         8       bytes 1 to 6 are ``0x00``, byte 7 is
                                          ``0x80``
-context         ``0x02``         2       byte 1 bits 4:0: context number
+context         ``0x02``         2       byte 1 bits 4:0: context number,
+                                         bits 7:5 ignored
 call            ``0x08``         8       byte 1 flags, byte 2 zero, bytes 3 to
                                          5 target bits 23:0, bytes 6 and 7
                                          return address bits 15:0
 return          ``0x09``         8       byte 1 flags, byte 2 zero, bytes 3 to
                                          7 target bits 39:0
 exception       ``0x0A``         8       byte 1 flags, byte 2 bits 6:0 vector
-                                         number, bytes 3 to 7 target bits 39:0
+                                         number, bit 7 ignored, bytes 3 to
+                                         7 target bits 39:0
 commit          ``0x0C``         1       none
 cancel          ``0x0D``         1       none
 timestamp       ``0x10 + n``     n + 1   n from 1 to 7, bytes 1 to n time bits
@@ -128,6 +130,7 @@ Decode
 
 Each lane keeps a current context, a 56-bit lane time, and for each context a
 48-bit last address and a return stack. All are zero after a core reset.
+A decode error changes none of them.
 
 - A context packet sets the current context to its number modulo
   ``NUM_CONTEXTS`` and gives a context record, which carries the new
@@ -220,26 +223,40 @@ second record itself commits the window implicitly.
 - An entry that a cancelled call overwrote, after a pop that the cancel
   undoes, is not restored. A later pop returns what the SRAM then holds,
   which is the cancelled call's return address.
-- When a record is written and the window then holds 256 speculative
-  records, all of them are committed implicitly, and each leaves with the
-  speculative-history flag set. Timestamp records are the exception, because
-  bit 48 is part of their time. An implicit commit leaves the checkpoints as
-  they are, so a later cancel still restores the pointers of the last commit
-  packet.
+- When a record is written and the window then holds
+  ``IMPLICIT_COMMIT_RECORDS`` = 248 speculative records, all of them are
+  committed implicitly, and each leaves with the speculative-history flag
+  set. Timestamp records are the exception, because bit 48 is part of their
+  time. An implicit commit leaves the checkpoints as they are, so a later
+  cancel still restores the pointers of the last commit packet.
 - A flush request from the merge (``rec_flush``) commits every speculative
   record already in the window implicitly in the same way. Records still in
-  L4 and L5 are not flushed.
+  L4 and L5 are not flushed. A flush commits the records written before its
+  cycle. The entries that the window takes in that cycle act after it, so a
+  cancel among them removes only later records.
 - The lane keeps at most two ranges of implicitly committed records that have
   not yet left. A commit packet that would start a third waits until the
   oldest range has left, which can only happen when flushes and commit
   packets alternate within the unsent records.
   A commit packet that the window takes second in the cycle of a flush also
   waits while one range is held, even where the flush joins that range, so
-  in that case it waits one cycle longer than the rule needs.
+  in that case it waits one cycle longer than the rule needs. For the same
+  reason a commit packet that the window takes in the cycle after a flush or
+  an implicit commit waits one cycle while one range is held, even where
+  that flush or implicit commit joined the held range.
 
 Speculation is all or nothing. Every record counts as speculative from its
 window write to the next commit packet or implicit commit, and the
 checkpoints are zero after a core reset.
+
+The implicit commit is placed short of the 256 entries so that a lane whose
+commit packets do not come keeps one slot per cycle. The output sees the
+committed records two cycles after the write that commits them and reads
+them at once, and the free count shows each read two cycles after it is
+made. The window therefore takes records in the three cycles after the
+implicit commit before any entry comes free, which is at most six records at
+two a cycle. The point must not exceed 250, and 248 leaves a margin of two
+entries.
 
 Timestamp hold
 ~~~~~~~~~~~~~~
@@ -286,17 +303,48 @@ L6        speculation window     write up to two records, one per bank
 ========= ====================== ==========================================
 
 The input buffer holds ``SLOT_CREDITS`` = 12 slots. The lane returns one
-``slot_credit`` pulse for every slot that leaves it. A return packet whose
-last byte arrives at the lane's input port is written into the window at the
-end of L6, six cycles after L1, whenever the lane is not stalled by the input
-buffer, the window, a stack read that a push kept from the SRAM port (one
-cycle, see Return stack), a configuration access to the vector table (one
-cycle), a second stack operation among the same two packets, or an atom run
-ahead of it among them. Address reconstruction sits in L5
-rather than L4 because an omitted exception target arrives from the vector
-SRAM in L5, and a branch behind it in the same cycle needs it as its base. The lane's output reads committed
-records from the window, two per cycle, and sends them on ``rec_data`` while
-it holds credits from the merge.
+``slot_credit`` pulse for every slot that leaves it. Address reconstruction
+sits in L5 rather than L4 because an omitted exception target arrives from
+the vector SRAM in L5, and a branch behind it in the same cycle needs it as
+its base. The lane's output reads committed records from the window, two per
+cycle, and sends them on ``rec_data`` while it holds credits from the merge.
+
+Return latency
+~~~~~~~~~~~~~~
+
+A return packet is written into the window at the end of L6, six cycles
+after the slot in which it starts is at the lane's input port (L1). This
+holds for a return that is not queued behind earlier trace of its lane and
+whose slots arrive in consecutive cycles. Earlier trace holds a return back
+while the input buffer or the window stalls the lane, and a second stack
+operation or an atom run among its own two packets delays it as well.
+
+Two stalls can fall on a return that is not queued, and each costs it one
+cycle:
+
+- a configuration access to the vector table, either a read of one of the
+  lane's vector words or a write of an entry's high word, which holds decode
+  for one cycle whether or not a lookup is pending (see Exception-vector
+  table);
+- a stack read that a push kept from the SRAM port (see Return stack).
+
+A return therefore reaches the window 7 cycles after L1 when one of these
+falls on it, and 8 cycles after L1 when both do. The architecture's bound of
+6 cycles is met only when neither does. A commit packet ahead of the return
+among its own two packets, taken by the window in the cycle after a flush
+while a range of implicitly committed records is held, waits one cycle (see
+Speculation window) and adds a cycle to the return as well. The bench does
+not measure that case.
+
+The stack conflict needs three contexts, with calls and returns at full
+rate and a context packet ahead of each return in its slot. Both returns
+below find their context's top register empty, as a cancel leaves it. A
+call meets the early read of a return in another context, so its SRAM write
+waits. The return's context holds a second entry, so the refill after the
+return takes the port in the next cycle, and a call in that context one
+cycle later still finds the write waiting.
+That call keeps the return in a third context, which follows it, from its
+early read, and this return stalls in L5 for its own read.
 
 Throughput
 ~~~~~~~~~~
@@ -304,9 +352,11 @@ Throughput
 A lane accepts one slot per cycle as long as each slot starts at most two
 packets other than pads and syncs and gives at most two records. A packet
 counts in the slot where it starts. The merge passes at most four records a
-cycle for all four lanes together, so the lanes keep this rate only while
-their streams give no more than four records a cycle on average over the
-depth of the windows and FIFOs. An
+cycle for all four lanes together, and at most one timestamp record every two
+cycles for all four lanes together (see Merge order). The lanes therefore
+keep this rate only while their streams together give no more than four
+records a cycle and no more than one timestamp record every two cycles, on
+average over the depth of the windows and FIFOs. An
 atom packet of n atoms gives n records, so longer atom runs take more cycles.
 Call, return and exception packets are eight bytes long, so at most one stack
 or vector operation starts per slot on average. Back-to-back returns in one
@@ -359,9 +409,10 @@ lane has sent. A lane holds a timestamp older than time t when:
 A record of lane j with lane time t may leave unless another lane holds a
 timestamp older than t. A timestamp record of lane j with time t may leave
 unless another lane holds a timestamp older than t, or a lower-numbered lane
-holds one equal to t. Timestamp records therefore leave in order of time,
-lanes drain in parallel between timestamps, and an empty lane holds nobody
-back. Records of one lane always leave in their lane's order.
+holds one equal to t. Timestamp records therefore leave in order of time
+except around a release (see Stalls), lanes drain in parallel between
+timestamps, and an empty lane holds nobody back. Records of one lane always
+leave in their lane's order.
 
 Up to four records leave in each cycle, at most two from one lane, as one
 256-bit AXI4-Stream beat. Lanes are offered slots in a rotating order, which
@@ -377,20 +428,47 @@ timestamp, so the order stays deterministic.
 Stalls
 ~~~~~~
 
-The merge counts the cycles in which at least one FIFO holds a record, the
-output register can take a beat, and no record leaves. The count holds in
-other cycles and stops at 32. After ``FLUSH_CYCLES`` = 16
-such cycles it pulses ``rec_flush`` to every lane whose ``rec_hold`` is high,
-which commits their speculative records (see Speculation window). After
-``RELEASE_CYCLES`` = 32 such cycles the head record of the lowest-numbered
-non-empty FIFO leaves regardless of order. The count restarts whenever a
-record leaves. While time rises on every lane, the oldest timestamp in a
-FIFO is also its lowest, so the rule orders all of them. After a backward
-step of time the order of the records around the step is not defined. A flush that reaches several lanes counts once, and a
-release waits for the head of the lowest-numbered lane to be loaded. The
-release ends the deadlock that a backward step of trace
-time can cause, for example when the traced chip restarts and its time begins
-again from zero. Both events are counted and set interrupt status bits.
+A stalled cycle is one in which at least one FIFO holds a record, the merge's
+own output stage can take a beat, and no record leaves. The stage holds the
+beat on ``m_axis_*`` and one more in a skid register, and it can take a beat
+while its skid register is empty, whatever ``cap_tready`` is. The merge counts stalled
+cycles. The count holds in other cycles, returns to zero whenever a record
+leaves, and stops at 32. A stall runs from one record leaving to the next.
+
+In a stalled cycle in which the count reaches ``FLUSH_CYCLES`` = 16, or
+already stands at 16 or more, the merge pulses ``rec_flush`` for one cycle to
+every lane whose ``rec_hold`` is high and that has had no flush since the
+stall began and since its ``rec_hold`` last rose. The flush commits the
+lane's speculative records (see Speculation window). A lane whose
+``rec_hold`` rises later in the stall, after an earlier flush, therefore gets
+a flush of its own in the first stalled cycle after the merge has registered
+that ``rec_hold`` high. Every flush sets the count to 16, so the release
+below waits 16 stalled cycles after the latest flush. In a stalled cycle in
+which no lane qualifies no flush is sent, and the count rises as usual, so a
+count of 16 with no ``rec_hold`` high sends nothing and counts in neither
+FLUSHES nor IRQ_STATUS bit 9.
+
+When the count stands at ``RELEASE_CYCLES`` = 32, the head record of the
+lowest-numbered non-empty FIFO leaves regardless of order, once that head has
+been loaded. The release ends the deadlock that a backward step of trace
+time can cause, for example when the traced chip restarts and its time
+begins again from zero. After such a step the order of the records around it
+is not defined. A release always takes the head of the lowest-numbered
+non-empty FIFO. When that lane's records are held back by another lane's
+queued step while its own time is still below that of the other lane's
+records ahead of the step, each release frees one of its records, and the
+merge drains at about one record every 33 cycles until its time passes
+theirs. While time rises on every lane, the oldest timestamp in a
+FIFO is also its lowest, and every lane that holds one back is flushed, so
+the rule orders all records and no release is made. One case escapes this:
+when a cancel removes a lane's held timestamp while its flush is on the way,
+and the lane writes a new speculative timestamp before its ``rec_hold``
+has fallen, the lane is not flushed again in that stall, and the release can
+follow.
+
+Every cycle in which a flush is sent counts once in FLUSHES and sets
+IRQ_STATUS bit 9, however many lanes the flush reaches. Every release counts
+in RELEASES and sets bit 8.
 
 Capture output
 ~~~~~~~~~~~~~~
@@ -421,8 +499,7 @@ pending level, status AND enable, is synchronized to ``hclk`` and drives
 Stall interrupt
 ~~~~~~~~~~~~~~~
 
-ECO 1, from release 1.2, adds an interrupt for a trace input that stays
-stalled. STALL_LIMIT (16 bits) sets the length of a stall run, counted in
+IRQ_STATUS bit 10 flags a trace input that stays stalled. STALL_LIMIT (16 bits) sets the length of a stall run, counted in
 stalled core edges at the pins, at which IRQ_STATUS bit 10 is set. The run
 is taken from the same registered stall signal that STALLS counts, which is
 low in core reset. A 16-bit run counter is zero while that signal is low,
@@ -433,7 +510,7 @@ hit of a run through. The hit passes the event register that the other
 interrupt events use, so bit 10 is set at edge E(L+2) of the run, E1 being
 its first stalled edge. The interface description (Finfoot-TDU interface,
 Registers, Stall interrupt) gives the outcome of writes, clears and resets
-that meet a run. ID reads 0x54445502 from release 1.2.
+that meet a run.
 
 Floorplan
 ---------
