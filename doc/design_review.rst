@@ -5,11 +5,9 @@ The plan of Finfoot-TDU was reviewed against its requirements before design
 work, and again after the first specification. Each row gives a failing case
 that was shown on the plan, its severity, the fix now in the specification,
 and the test or run that covers it, with its result on the design as it
-stands. The results are those of the build of release 1.2, one ``make
-signoff`` at commit e17505a (``runs/release_1_2.rst``), unless a row names
-another run. For the lane, the merge and the top before ECO 1, each equals
-that of release 1.1 (commit 842e706) and of release 1.0's closing run at
-commit 626a026 (``runs/signoff_closing.rst``).
+stands. The results are those of the build of release 1.3, one ``make
+signoff`` at commit 564e457 (``runs/release_1_3.rst``), unless a row names
+another run.
 
 First review
 ------------
@@ -18,18 +16,21 @@ First review
 id    severity  failing case                                  fix                                           covered by
 ====  ========  ============================================  ============================================  ============================================
 R1    high      Two short returns in one slot in one context  Call, return and exception packets are eight  Bench run returns passes at 1,000 slots per
-                need two stack operations a cycle, halving    bytes, so at most one stack operation starts  1,000 cycles, with the lane's return-latency
-                the lane's rate, and the second return        per slot on average, and the lane takes one   assertions. The workload run reads 1000 and
-                reaches the window after seven cycles.        slot a cycle while each slot starts at most   fails below it, after the lane's stack read
-                                                              two packets and gives two records.            was moved into L4 and the window took a
-                                                                                                            commit or cancel beside two records (row
-                                                                                                            S7).
-R2    high      Strict timestamp order with staggered lane    Order by timestamp interval, so lanes drain   Bench run staggered passes, with 8,882 order
+                need two stack operations a cycle, halving    bytes, so at most one stack operation starts  1,000 cycles, and the workload run reads
+                the lane's rate, and the second return        per slot on average, and the lane takes one   1000 and fails below it, after the lane's
+                reaches the window after seven cycles.        slot a cycle while each slot starts at most   stack read was moved into L4 and the window
+                                                              two packets and gives two records.            took a commit or cancel beside two records
+                                                                                                            (row S7). The vectors run's latency section
+                                                                                                            measures a return's way to the window: 6
+                                                                                                            cycles, or 7 and 8 where the stalls of row
+                                                                                                            V1 fall on it, which misses the bound.
+R2    high      Strict timestamp order with staggered lane    Order by timestamp interval, so lanes drain   Bench run staggered passes, with 8,978 order
                 times lets only the oldest lane drain, and    in parallel between timestamps and an empty   checks.
                 every lane falls to about half rate.          lane holds nobody back.
 R3    high      A window full of speculative records behind   Commit and cancel carry no count, and a       Bench run specfull passes (lost commit, no
-                a lost or stalled commit stalls the lane for  window full of speculative records commits    hang, flagged records).
-                good and holds trc_ready low.                 them implicitly with a flag.
+                a lost or stalled commit stalls the lane for  window holding 248 speculative records        hang, flagged records), and its implicit
+                good and holds trc_ready low.                 commits them implicitly with a flag, which    commit section reads 2,000 slots in 2,000
+                                                              leaves room for the records that follow.      cycles without commit packets.
 R4    high      Cancelling 200 records over 16 contexts by    One checkpoint of every context's stack       Bench runs cancel and specfull pass, with
                 per-record pointers or a walk back misses     pointer, loaded by each commit packet and     the lane's refill-stall assertion.
                 the six-cycle bound.                          restored in one cycle, with refill from the
@@ -44,13 +45,13 @@ R7    medium    An exception in every slot starves            A configuration ac
                 configuration writes of the vector table,     cycle, and the 64-bit entry is written in
                 and a lookup between the two word writes      one cycle from a held low word.
                 returns a torn entry.
-R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 68.2 ps of
-                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 61.0 ps at FF over every
-                reaches 107 ps.                                                                             register, insertion 423.6 ps at SS.
+R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 46.4 ps of
+                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 30.2 ps at FF over every
+                reaches 107 ps.                                                                             register, insertion 387.2 ps at SS.
 R9    medium    Utilization without macros under-sizes the    Utilization counts cells, taps and macros     Utilization script on each routed partition:
-                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 54.4%, merge 52.1%.
+                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.9%, merge 52.5%.
 R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
-                arrives 32 ps early at FF.                    buffers and matched wire.                     11.5 ps at SS, 9.0 ps at TT and 7.7 ps at
+                arrives 32 ps early at FF.                    buffers and matched wire.                     16.6 ps at SS, 12.5 ps at TT and 9.7 ps at
                                                                                                             FF.
 R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, top
                 and feeding a partition over all its straps   its access enable, and each partition's drop  1.65% on VDD and 1.52% on VSS with its bumps
@@ -63,8 +64,8 @@ R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro c
                                                                                                             with its own wire and the merge's metal
                                                                                                             around it, and the top's routing and LVS
                                                                                                             pass (``merge_abstract.rst``).
-R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.42%, merge
-                inputs reach 15% of its cell area.            latencies.                                    0.31%, top 8.00% of cell area, 0.96% over
+R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.30%, merge
+                inputs reach 15% of its cell area.            latencies.                                    0.40%, top 6.78% of cell area, 0.78% over
                                                                                                             the whole design, with HB cells for hold
                                                                                                             repair and scan stitched by clock gate at
                                                                                                             the top (``top_hold_buffers.rst``).
@@ -80,7 +81,7 @@ S1    high      Lane time steps backwards (the traced chip    After 32 cycles in
                 restarts): two lanes' branches each wait for  leave, the head of the lowest-numbered non-   reached in two paced episodes and each
                 the other's older timestamp, and the merge    empty FIFO leaves regardless of order.        release counted.
                 deadlocks.
-S2    high      A lane's older timestamp still waits in its   Each lane raises rec_hold while its window    Bench run hold passes, with 2,036 order
+S2    high      A lane's older timestamp still waits in its   Each lane raises rec_hold while its window    Bench run hold passes, with 2,262 order
                 speculation window while another lane's       holds an unsent timestamp, and the merge      checks and a flush.
                 newer records leave, so timestamps leave out  holds other lanes' newer records back. After
                 of order.                                     16 stalled cycles the merge flushes the
@@ -95,7 +96,7 @@ S5    medium    The asynchronously asserted core reset gates  One ordinary regis
                 trc_ready and cap_tvalid at any moment in     synchronizer, and every port gate and         assertion that no transfer completes in
                 the cycle, inside the neighbours' setup       synchronous reset uses its output.            reset.
                 windows.
-S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 51.8 ps at SS in
+S6    medium    NUM_CONTEXTS rises from 16 to 32 after the    The stack recurrence keeps its one-cycle      Routed lane meets setup by 53.0 ps at SS in
                 first synthesis, which widens the stack's     select, and the lane grows to 112.32 um.      sign-off; bench runs returns and cancel
                 top-of-stack select to 32 ways and halves                                                   pass.
                 each context's stack.
@@ -112,7 +113,7 @@ counts from the clock port, so that about 430 ps of hold delay would be
 needed on every trace input. The port budgets count from the mean clock
 arrival at the registers, so the input hold margin is the skew between the
 input registers and that mean. The routed top meets hold at the fast corner
-with 12.1 ps to spare in flat timing of the routed hierarchy, trace inputs
+with 10.5 ps to spare in flat timing of the routed hierarchy, trace inputs
 included.
 
 Row S6 is a change of the architecture after the first synthesis, reviewed
@@ -126,11 +127,15 @@ and R1.
 ECO 1 review
 ------------
 
-The plan of ECO 1 (the trace-stall interrupt, specification section ECO 1)
-was reviewed before its patch was written, against the requirements and the
-specification, by a reviewer with no part in it. Every fault that the review
-showed is below, with its fix and the run that covers it. The runs are
-recorded in ``runs/eco1.rst``.
+The plan of ECO 1 (the trace-stall interrupt, specification section Stall
+interrupt) was reviewed before its patch was written, against the
+requirements and the specification, by a reviewer with no part in it. Every
+fault that the review showed is below, with its fix and the run that covers
+it. The runs are recorded in ``runs/eco1.rst``, and the results are those of
+release 1.2's build at commit e17505a, where the ECO was applied to release
+1.1's routed top. From release 1.3 the interrupt is part of the sources, and
+the bench sections of rows E6 and E9 run in the registers run of every
+bench run.
 
 ====  ========  ============================================  ============================================  ============================================
 id    severity  failing case                                  fix                                           covered by
@@ -170,4 +175,53 @@ E9    low       A STALL_LIMIT write whose request has         The interface desc
                 ``hresetn`` still lands, so STALL_LIMIT does                                                once the write's bit 10 shows on ``irq``
                 not always keep its value through it.                                                       with ``hreadyout`` low, and STALL_LIMIT
                                                                                                             reads the new value after the reset.
+====  ========  ============================================  ============================================  ============================================
+
+Review of the merge, window and latency changes
+-----------------------------------------------
+
+The changes of release 1.3 to the merge's flush rule (Stalls), to the point
+of the window's implicit commit (Speculation window) and to the stated
+return latency (Lane pipeline, Return latency) were reviewed against the
+requirements and the specification by a reviewer with no part in them,
+after the RTL change and before the release build's sign-off. The reviewer
+worked the cases through the documents and the RTL and ran small
+simulations of the merge alone, the window alone and the window's rate,
+which are not part of the project. The flush rule with rising time, its
+stated exception, the counts, and the implicit commit at 248 with flushes,
+cancels and credits near the point were found to hold.
+
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+V1    high      A configuration access to the vector table    None in the RTL. The specification states     Bench run vectors, latency section: 6 cycles
+                holds decode for a cycle with no lookup       the cases and the figures (Lane pipeline,     without a stall, 7 with one, 8 with both
+                waiting, and a push with a write waiting      Return latency), and the miss stands in the   (FIGURE return_to_window_cycles 8).
+                keeps a return's early stack read from the    pending list and the README.
+                SRAM port, so a return that is not queued
+                reaches the window in 7 or 8 cycles against
+                the 6 that the architecture fixes.
+V2    medium    The throughput rule gave the limit of one     The rule gives the limit for the four lanes   Found in the review's simulation of the
+                timestamp record every two cycles per lane,   together (Throughput).                        merge alone; no bench run measures it.
+                but a timestamp that leaves holds every
+                other lane for a cycle, so four lanes with a
+                timestamp in every other record pass 1,000
+                timestamps in 2,000 cycles together.
+V3    medium    After a backward time step the release takes  None in the RTL. The specification states     Found in the review's simulation of the
+                the lowest-numbered lane, whose records may   the drain after a step (Stalls).              merge alone. Bench run restart covers the
+                be held back by another lane's queued step,                                                 release itself.
+                so the merge drains one record every 33
+                cycles until that lane's time passes the
+                other's records ahead of the step.
+V4    medium    A commit packet that the window takes in the  None in the RTL. The specification states     Found in the review's simulation of the
+                cycle after a flush or implicit commit waits  the wait (Speculation window) and its cost    window alone; the bench does not measure the
+                one cycle while one range is held, even       to a return (Return latency).                 return in that case.
+                where the flush joined that range, which
+                adds a cycle to a return behind it.
+V5    low       The README claimed the return bound as held   The README gives the measured figures and     README and the pending list.
+                by the lane's assertions, which check one     lists the miss.
+                stage each.
+V6    low       The stall count's definition named an output  The specification names the skid register of  Reading of the RTL (beat_ready is the skid
+                register without saying which, and the        the merge's output stage (Stalls).            register's empty flag); not simulated.
+                merge's output stage holds two beats.
 ====  ========  ============================================  ============================================  ============================================

@@ -338,3 +338,26 @@ survivor. On the ECO'd top the same mutant 96 (``u_lane1``'s ``reset_held`` held
 decode's stack controls) is drawn again, and there the proof had no answer, so it counts as a
 survivor of that run. No mutant of the ECO'd top fell in the new logic of ECO 1; ``eco1.rst``
 (Tests) gives the hand mutations that were run on it instead.
+
+Release 1.3
+-----------
+
+The build of release 1.3 (commit 564e457, ``release_1_3.rst``) runs the stall interrupt's bench in
+the registers run of the top, and the new sections of the merge's and the lane's mends in the
+restart, registers and specfull runs.
+
+=============  =====================================  =============================================
+level          all                                    control
+=============  =====================================  =============================================
+lane           29 of 30 (6)                           20 of 20 (108 caught by ``test=config``)
+merge          30 of 30 (2 caught by ``test=config``) 19 of 20 (98)
+top            30 of 30                               20 of 20
+=============  =====================================  =============================================
+
+The release runs, which count the design's own bench alone, list lane 6 and 108 and merge 2 and 98,
+and no survivor at the top. A mutant written by hand in the merge's new flush logic, which never
+clears a lane's flush mark while its ``rec_hold`` is low, survives the bench: only a cancel of the
+held timestamp between the flush decision and the flush reaching the lane, followed by a new
+timestamp, reaches that clearing, and that race is one cycle wide. No bench section was written for
+it, and the specification states the case that escapes the flush rule.
+

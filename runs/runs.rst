@@ -80,6 +80,11 @@ lane, 1.2 build    sign-off         0 (+51.8)   0          +16.6       35 edges 
 merge, 1.2 build   sign-off         0 (+109.1)  0          +18.3       none           22,949       0      52.1%
 top, 1.2 build     sign-off         +104.0      0          +22.5       --             15,634       0      326.6 x 250.6 um
 top ECO 1, 1.2     sign-off         +79.7       0          +22.6       --             15,821       0      326.6 x 250.6 um
+lane, 1.3 first    sign-off         0 (+53.0)   0          +17.7       489 edges      27,866       0      53.9%
+merge, 1.3 first   sign-off         0 (+53.2)   0          +18.6       none           23,370       3      52.5%
+lane, 1.3 build    sign-off         0 (+53.0)   0          +17.7       489 edges      27,866       0      53.9%
+merge, 1.3 build   sign-off         0 (+53.2)   0          +18.6       none           23,370       0      52.5%
+top, 1.3 build     sign-off         +127.9      0          +16.5       --             15,076       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -130,3 +135,9 @@ M3 straps and whose DRC fails on them, and the run on a clean rebuild of commit 
 DRC was not run.
 The rows of the 1.2 build come from one ``make signoff`` in a clean clone of commit e17505a, which
 rebuilt release 1.1's levels and applied ECO 1 (``release_1_2.rst``).
+The 1.3 rows come from the sources with the merge's and the lane's mends and ECO 1 folded in
+(``release_1_3.rst``). In the first build, before the route repair stage, the merge's sign-off failed its
+routing check on three M4 violations that the detailed route had left at a FIFO macro's pin, and
+the build was stopped during the top's sign-off. The route repair stage that followed clears them,
+and the release build is the second one.
+

@@ -1,53 +1,54 @@
 name,figure,value
-tdu_lane,bench_cycles,8674
+tdu_lane,bench_cycles,8699
 tdu_lane,bench_lane_beats_per_kcycle,1000
-tdu_lane,bench_measure_end_ns,8864
-tdu_lane,bench_measure_start_ns,5780
-tdu_lane,cell_area_um2,5053.24
+tdu_lane,bench_measure_end_ns,8893
+tdu_lane,bench_measure_start_ns,5810
+tdu_lane,cell_area_um2,4988.07
 tdu_lane,core_area_um2,12374.3
 tdu_lane,die_area_um2,12615.8
 tdu_lane,excepted_endpoints,0
 tdu_lane,exceptions,2
-tdu_lane,hold_slack_ns,0.016606
+tdu_lane,hold_slack_ns,0.017689
 tdu_lane,period_ns,1.176
-tdu_lane,power_mw,14.1751
-tdu_lane,setup_slack_ns,0.051817
-tdu_lane,synth_cells,24189
+tdu_lane,power_mw,14.2006
+tdu_lane,setup_slack_ns,0.053002
+tdu_lane,synth_cells,24148
 tdu_lane,timed_endpoints,29684
-tdu_lane,wire_length_um,379296
-tdu_merge,bench_cycles,8674
+tdu_lane,wire_length_um,340920
+tdu_merge,bench_cycles,8699
 tdu_merge,bench_lane_beats_per_kcycle,1000
-tdu_merge,bench_measure_end_ns,8864
-tdu_merge,bench_measure_start_ns,5780
-tdu_merge,cell_area_um2,4021.92
+tdu_merge,bench_measure_end_ns,8893
+tdu_merge,bench_measure_start_ns,5810
+tdu_merge,cell_area_um2,4067.75
 tdu_merge,core_area_um2,12121.7
 tdu_merge,die_area_um2,12372
 tdu_merge,excepted_endpoints,0
 tdu_merge,exceptions,2
-tdu_merge,hold_slack_ns,0.018261
+tdu_merge,hold_slack_ns,0.018597
 tdu_merge,period_ns,1.176
-tdu_merge,power_mw,27.9874
-tdu_merge,setup_slack_ns,0.109068
-tdu_merge,synth_cells,19372
-tdu_merge,timed_endpoints,27472
-tdu_merge,wire_length_um,282517
-tdu_top,bench_cycles,8674
+tdu_merge,power_mw,28.0948
+tdu_merge,setup_slack_ns,0.053196
+tdu_merge,synth_cells,19615
+tdu_merge,timed_endpoints,27488
+tdu_merge,wire_length_um,290035
+tdu_top,bench_cycles,8699
 tdu_top,bench_lane_beats_per_kcycle,1000
-tdu_top,bench_measure_end_ns,8864
-tdu_top,bench_measure_start_ns,5780
-tdu_top,cell_area_um2,1917.85
+tdu_top,bench_measure_end_ns,8893
+tdu_top,bench_measure_start_ns,5810
+tdu_top,bench_return_to_window_cycles,8
+tdu_top,cell_area_um2,1881.81
 tdu_top,core_area_um2,81654.5
 tdu_top,die_area_um2,81830.9
 tdu_top,excepted_endpoints,340
 tdu_top,exceptions,8
-tdu_top,hold_slack_ns,0.022513
+tdu_top,hold_slack_ns,0.01652
 tdu_top,max_delays_ns,1.176
 tdu_top,period_ns,1.176
-tdu_top,power_mw,88.7399
-tdu_top,setup_slack_ns,0.104013
-tdu_top,synth_cells,6461
-tdu_top,timed_endpoints,11077
-tdu_top,wire_length_um,218575
+tdu_top,power_mw,88.881
+tdu_top,setup_slack_ns,0.127884
+tdu_top,synth_cells,6654
+tdu_top,timed_endpoints,11225
+tdu_top,wire_length_um,233925
 tdu_top_eco1,bench_cycles,8699
 tdu_top_eco1,bench_lane_beats_per_kcycle,1000
 tdu_top_eco1,bench_measure_end_ns,8893
