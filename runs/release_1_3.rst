@@ -210,3 +210,6 @@ CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit 564e457, t
 An earlier CI run on these sources, before the release build, failed two steps: the model's test of
 a timestamp's bit 48 at an implicit commit still expected the old point, and the layout check's scan
 tracer stopped at a ``CKINVDCx20``. Both were corrected before the release build.
+
+CI passed again at commit 7374c54, which holds the records of this release up to the paragraph above,
+with ``7 passed, 0 failed`` in 19 min 3 s.
