@@ -1393,6 +1393,218 @@ def case_flushes(protocol):
     return dict(streams=streams, sweep=points)
 
 
+CANCEL_TIME = 0x10_0000
+CANCEL_STEP = 0x1000
+CANCEL_BEATS = range(10, 33)
+CANCEL_GAPS = range(3)
+CANCEL_COMMIT_BEATS = 200
+CANCEL_EARLY_BEATS = range(21, 26)
+CANCEL_EARLY_COMMITS = range(1, 21)
+
+# An early point ends after the stall is over, so that the next point's
+# timestamps take no flush of their own in it.
+CANCEL_EARLY_END_BEATS = 100
+
+
+def case_cancels(protocol):
+    # The sweep follows the flush sweep in its run, so every lane starts
+    # with a context packet. Lane 0's timestamp and branch wait behind lane
+    # 1's speculative timestamp, which a cancel in beat c removes while the
+    # flush for it may be on the way. After g pad slots lane 1 writes a newer
+    # speculative timestamp, which still holds lane 0 back and must be
+    # flushed as well. Time rises on every lane, so no record may be
+    # released out of order. In the first group lane 1's commit packet comes
+    # long after the flushes should have. In the second it comes 1 to 20
+    # beats after the new timestamp, so that the timestamp can reach the
+    # merge around the stall count of 32.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=16000 + lane)
+        stream.sync(bytes(lane))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    waiting, holder = streams[0], streams[1]
+    late = [(cancel, gap, None) for cancel in CANCEL_BEATS for gap in CANCEL_GAPS]
+    early = [(cancel, 0, commit) for cancel in CANCEL_EARLY_BEATS for commit in CANCEL_EARLY_COMMITS]
+    points = [len(late) + len(early)]
+    for number, (cancel, gap, commit) in enumerate(late + early):
+        time = CANCEL_TIME + CANCEL_STEP * number
+        align_lanes(streams, 1)
+        for stream, offset in ((waiting, 10), (holder, 100)):
+            stream.timestamp(time + offset, 7)
+            stream.commit()
+        start = align_lanes(streams, 8)
+        before = [len(stream.decoder.committed) for stream in streams]
+        cancelled = time + 200
+        holder.timestamp(cancelled, 7)
+        waiting.timestamp(time + 300, 7)
+        waiting.branch(waiting.decoder.last[0] + 0x1000, 6)
+        waiting.commit()
+        pad_to(holder, start + cancel)
+        holder.pads(7)
+        holder.cancel()
+        renewed = start + cancel + 1 + gap
+        pad_to(holder, renewed)
+        holder.timestamp(time + 250, 7)
+        closed = start + CANCEL_COMMIT_BEATS if commit is None else renewed + commit
+        for stream in streams:
+            pad_to(stream, closed)
+        holder.commit()
+        if commit is not None:
+            for stream in streams:
+                pad_to(stream, start + CANCEL_EARLY_END_BEATS)
+        points += [cancel, gap, start, renewed, closed] + before + [cancelled & 0xFFFF_FFFF, cancelled >> 32]
+    align_lanes(streams, 8)
+    return dict(streams=streams, sweep=points)
+
+
+RELEASE_TIME = 0x30_0000
+RELEASE_STEP = 0x1000
+RELEASE_STREAM_BEATS = 400
+RELEASE_TAIL_BEATS = 96
+RELEASE_QUIET = 0
+RELEASE_NEWER = 1
+RELEASE_OLDER = 2
+
+
+def case_releases(protocol):
+    # The sweep follows the cancel sweep in its run, so every lane starts
+    # with a context packet. In each point lane 1's branch waits for lane 0's
+    # speculative timestamp, and lane 1 then steps back in time behind the
+    # branch. Once lane 0 commits its timestamp, that waits in turn for lane
+    # 1's older one, so neither FIFO can send by the order rule and only a
+    # release ends the stall. Meanwhile lane 2 stays quiet, or puts a
+    # speculative timestamp and a cancel behind it in every slot for
+    # RELEASE_STREAM_BEATS beats, at a time newer than every waiting record or
+    # older than lane 1's branch.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=17000 + lane)
+        stream.sync(bytes(lane))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    held, stepped, speculating = streams[0], streams[1], streams[2]
+    shapes = (RELEASE_QUIET, RELEASE_NEWER, RELEASE_OLDER)
+    points = [len(shapes)]
+    for number, shape in enumerate(shapes):
+        time = RELEASE_TIME + RELEASE_STEP * number
+        speculating_time = time + (0x90 if shape == RELEASE_OLDER else 0x200)
+        align_lanes(streams, 1)
+        for stream, stamp in ((held, time + 0x10), (stepped, time + 0x100), (speculating, speculating_time)):
+            stream.timestamp(stamp, 7)
+            stream.commit()
+        start = align_lanes(streams, 8)
+        before = [len(stream.decoder.committed) for stream in streams]
+
+        # The cancel shares its timestamp's slot, so the window takes both in
+        # one cycle and no flush can find lane 2's timestamp to commit.
+        if shape != RELEASE_QUIET:
+            while speculating.beat < start + RELEASE_STREAM_BEATS:
+                speculating.timestamp(speculating_time, 1)
+                speculating.cancel()
+                speculating.align()
+        ended = start + RELEASE_STREAM_BEATS - 1
+
+        # the deadlock
+        pad_to(held, start + 8)
+        held.timestamp(time + 0x80, 7)
+        pad_to(stepped, start + 10)
+        stepped.branch(stepped.decoder.last[0] + 0x1000, 6)
+        stepped.align()
+        stepped.timestamp(time + 0x40, 7)
+        stepped.commit()
+        step = stepped.beat
+
+        # Lane 0's timestamp reaches the merge after lane 1's older one, and
+        # its rec_hold has fallen well before the stall count reaches 16.
+        pad_to(held, step + 4)
+        held.commit()
+
+        for stream in streams:
+            pad_to(stream, start + RELEASE_STREAM_BEATS + RELEASE_TAIL_BEATS)
+        points += [shape, start, step, ended] + before
+    align_lanes(streams, 8)
+    return dict(streams=streams, sweep=points)
+
+
+REFRESH_TIME = 0x50_0000
+REFRESH_STEP = 0x1000
+REFRESH_ROLES = ((1, 2), (2, 1))
+REFRESH_WAITING_BEAT = 32
+REFRESH_RENEWED_BEATS = range(136, 153)
+
+# The holding lane's last slot comes two of the bench's order margins after
+# the new timestamp, the least that surely lets the flush for it commit the
+# timestamp and send it to the merge before the stall ends.
+REFRESH_HOLD_AFTER = 64
+
+# The refreshed lane's commit packet comes later than the new timestamp can
+# leave by its flush, once the holding lane stops.
+REFRESH_COMMIT_AFTER = 200
+REFRESH_TAIL_BEATS = 24
+
+
+def case_refresh(protocol):
+    # The sweep follows the release sweep in its run, so every lane starts
+    # with a context packet. In each point lane 0's timestamp waits behind
+    # two lanes. The holding lane puts a speculative timestamp and a cancel
+    # behind it in every slot, so its rec_hold stays high and no flush finds
+    # a record to commit. The refreshed lane's speculative timestamp is
+    # committed by the first flush and then waits in the merge behind the
+    # holding lane, so the stall goes on while its rec_hold falls. Its newer
+    # speculative timestamp, r beats into the point, raises rec_hold again
+    # and must take a flush of its own before the holding lane stops. Lane 0's
+    # timestamp is the oldest of the point, so once the holding lane stops
+    # nothing is held back and no stall is left to flush the refreshed lane.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=18000 + lane)
+        stream.sync(bytes(lane))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    waiting = streams[0]
+    shapes = [(roles, renewal) for roles in REFRESH_ROLES for renewal in REFRESH_RENEWED_BEATS]
+    points = [len(shapes)]
+    for number, ((refreshed_lane, holding_lane), renewal) in enumerate(shapes):
+        refreshed, holding = streams[refreshed_lane], streams[holding_lane]
+        time = REFRESH_TIME + REFRESH_STEP * number
+        holding_time = time + 0x30
+        align_lanes(streams, 1)
+        for stream, stamp in ((waiting, time + 0x10), (refreshed, time + 0x20), (holding, holding_time)):
+            stream.timestamp(stamp, 7)
+            stream.commit()
+        start = align_lanes(streams, 8)
+        before = [len(stream.decoder.committed) for stream in streams]
+
+        # both holders
+        ended = start + renewal + REFRESH_HOLD_AFTER
+        closed = ended + REFRESH_COMMIT_AFTER
+        refreshed.timestamp(time + 0x140, 7)
+        while holding.beat <= ended:
+            holding.timestamp(holding_time, 1)
+            holding.cancel()
+            holding.align()
+
+        # the waiting timestamp, the rise and the late commit
+        pad_to(waiting, start + REFRESH_WAITING_BEAT)
+        waiting.timestamp(time + 0x100, 7)
+        waiting.commit()
+        pad_to(refreshed, start + renewal)
+        refreshed.timestamp(time + 0x300, 7)
+        pad_to(refreshed, closed)
+        refreshed.commit()
+
+        for stream in streams:
+            pad_to(stream, closed + REFRESH_TAIL_BEATS)
+        points += [refreshed_lane, holding_lane, start, start + REFRESH_WAITING_BEAT, start + renewal, ended,
+                   closed] + before
+    align_lanes(streams, 8)
+    return dict(streams=streams, sweep=points)
+
+
 def case_timestamps(protocol):
     # The case follows the stall case in its run and sets the context first.
     # Its timestamp records have bit 48 set in their time, alone, between a
@@ -1799,7 +2011,13 @@ CASE_LIST = [
     ("slotmap", case_slotmap),
     ("latency", case_latency),
     ("restart/flushes", case_flushes),
+    ("restart/cancels", case_cancels),
+    ("restart/releases", case_releases),
+    ("restart/refresh", case_refresh),
 ]
+
+# cases in which lane time steps back, so merge order is not defined around the step
+STEPPED_CASES = ("restart", "restart/releases")
 
 
 def main():
@@ -1820,7 +2038,7 @@ def main():
             choices = sum(first != second for lane in range(4)
                           for first, second in zip(expected[lane], alternates[lane]))
             order = ""
-            if name != "restart":
+            if name not in STEPPED_CASES:
                 violations = interval_violations(beat_order(decoders), ORDER_SLACK)
                 faults_in_order += len(violations)
                 order = f"  order faults {len(violations)}"

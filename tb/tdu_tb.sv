@@ -1005,6 +1005,577 @@ module tdu_tb;
     check_status(status, releases);
   endtask
 
+  // The cancel sweep follows the flush sweep, with the merge counters and
+  // IRQ_STATUS cleared again. Its sweep.hex gives the number of points and
+  // for each the beat c of lane 1's cancel, the gap g behind it, the first
+  // beat of the point, the beat of lane 1's new timestamp, the beat of its
+  // commit, the records of each lane before the point, and the time of the
+  // timestamp that the cancel removes, low word first. Lane 0's timestamp is
+  // newer than both of lane 1's. Nothing fixes whether the first flush
+  // reaches lane 1 ahead of the cancel, and one that does commits the
+  // timestamp that the model cancels, so the capture takes that timestamp
+  // as an optional record. In the second group the commit comes k beats
+  // after the new timestamp.
+  localparam int CANCEL_FIELDS = 11;
+  localparam int CANCEL_POINTS_MAX = 176;
+  localparam logic [3:0] KIND_TIMESTAMP = 4'h5;
+
+  task automatic run_cancel_sweep();
+    logic [31:0] points [CANCEL_FIELDS * CANCEL_POINTS_MAX + 1];
+    logic [31:0] sweep_counts [7];
+    logic [31:0] flushes;
+    logic [31:0] releases;
+    logic [31:0] status;
+    string dir;
+    int lane_counts [4];
+    int count;
+    int flushed_before;
+    int released_before;
+    logic [31:0] status_before;
+
+    dir = {case_dir, "/cancels"};
+    read_counts(dir, sweep_counts);
+    $readmemh({dir, "/sweep.hex"}, points);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = sweep_counts[1 + k];
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    trace.load(dir, sweep_counts[0]);
+    capture.load(dir, sweep_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.stop_at = 0;
+    trace.start(1'b0);
+    count = points[0];
+    if (count > CANCEL_POINTS_MAX) begin
+      fail($sformatf("%0d cancel sweep points in sweep.hex, the bench holds %0d", count, CANCEL_POINTS_MAX));
+      count = CANCEL_POINTS_MAX;
+    end
+    capture.pressure = 0;
+    flushed_before = 0;
+    released_before = 0;
+    status_before = '0;
+    for (int p = 0; p < count; p++) begin
+      int base;
+      int cancel;
+      int gap;
+      int first;
+      int renewed;
+      int closed;
+      int earlier [4];
+      int first_at;
+      int renewed_at;
+      int closed_at;
+      int cancelled_arrival;
+      int renewed_arrival;
+      int waiting_arrival;
+      int flushed;
+      string point;
+      string cancelled_text;
+      bit reached;
+      bit late;
+      base = 1 + CANCEL_FIELDS * p;
+      cancel = points[base];
+      gap = points[base + 1];
+      first = points[base + 2];
+      renewed = points[base + 3];
+      closed = points[base + 4];
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[base + 5 + k];
+
+      // Lane 0's timestamp is surely held ORDER_MARGIN beats after the first
+      // beat, lane 1's second flush follows at most RELEASE_CYCLES stalled
+      // cycles later, and what it commits reaches the merge within
+      // ORDER_MARGIN beats. A commit packet later than that comes after the
+      // flushes have let lane 0's timestamp out.
+      late = (closed - first > 2 * capture.ORDER_MARGIN + RELEASE_CYCLES);
+      if (late)
+        point = $sformatf("cancel sweep c = %0d, g = %0d", cancel, gap);
+      else
+        point = $sformatf("cancel sweep c = %0d, g = %0d, k = %0d", cancel, gap, closed - renewed);
+
+      // every earlier record out, then the point without gaps
+      trace.stop_at = first;
+      wait_accepted(first);
+      do begin
+        @(posedge core_late);
+        reached = 1;
+        for (int k = 0; k < 4; k++)
+          if (capture.next_record[k] < earlier[k])
+            reached = 0;
+      end while (!reached);
+      wait_core(SETTLE_CYCLES);
+      capture.optional_record = {KIND_TIMESTAMP, 2'd1, 2'd0, points[base + 10][23:0], points[base + 9]};
+      capture.optional_index = earlier[1];
+      capture.optional_seen = 0;
+      capture.optional_lane = 1;
+      trace.stop_at = (p + 1 < count) ? int'(points[base + CANCEL_FIELDS + 2]) : trace.MAX_BEATS;
+
+      // cycles at which the beats are taken and the timestamps arrive
+      first_at = -1;
+      renewed_at = -1;
+      closed_at = -1;
+      cancelled_arrival = -1;
+      renewed_arrival = -1;
+      waiting_arrival = -1;
+      while (waiting_arrival < 0 || renewed_arrival < 0 || closed_at < 0) begin
+        @(negedge core_late);
+        if (first_at < 0 && trace.accepted > first)
+          first_at = cycle;
+        if (renewed_at < 0 && trace.accepted > renewed)
+          renewed_at = cycle;
+        if (closed_at < 0 && trace.accepted > closed)
+          closed_at = cycle;
+        if (cancelled_arrival < 0 && capture.optional_seen)
+          cancelled_arrival = cycle;
+        if (renewed_arrival < 0 && capture.next_record[1] > earlier[1])
+          renewed_arrival = cycle;
+        if (waiting_arrival < 0 && capture.next_record[0] > earlier[0])
+          waiting_arrival = cycle;
+      end
+
+      if (renewed_at - first_at != renewed - first || closed_at - first_at != closed - first)
+        fail($sformatf("%s: beats %0d and %0d taken %0d and %0d cycles after the first, not back to back", point,
+                       renewed - first, closed - first, renewed_at - first_at, closed_at - first_at));
+      if (late && waiting_arrival > closed_at)
+        fail($sformatf("%s: lane 0's timestamp arrived after lane 1's commit packet, not by a flush", point));
+
+      // A timestamp is surely held ORDER_MARGIN cycles after its beat, and a
+      // record on the pins left the merge at most OUTPUT_DEPTH cycles earlier.
+      if (waiting_arrival < renewed_arrival &&
+          waiting_arrival - capture.OUTPUT_DEPTH > renewed_at + capture.ORDER_MARGIN)
+        fail($sformatf("%s: lane 0's timestamp left %0d cycles after the first beat, before lane 1's older one",
+                       point, waiting_arrival - first_at));
+      if (cancelled_arrival >= 0 && waiting_arrival < cancelled_arrival &&
+          waiting_arrival - capture.OUTPUT_DEPTH > first_at + capture.ORDER_MARGIN)
+        fail($sformatf("%s: lane 0's timestamp left before lane 1's older flushed one", point));
+
+      // time rises on every lane, so no release, and lane 1 takes at most two flushes
+      ahb.read(ADDR_RELEASES, releases);
+      ahb.read(ADDR_FLUSHES, flushes);
+      ahb.read(ADDR_IRQ_STATUS, status);
+      flushed = int'(flushes) - flushed_before;
+      cancelled_text = (cancelled_arrival < 0) ? "none" : $sformatf("%0d", cancelled_arrival - first_at);
+      $display("%s: lane 1 timestamps after %s and %0d cycles, lane 0 after %0d, RELEASES %0d, flushes %0d", point,
+               cancelled_text, renewed_arrival - first_at, waiting_arrival - first_at, releases, flushed);
+      if (int'(releases) != released_before)
+        fail($sformatf("%s: RELEASES rose from %0d to %0d while time rises on every lane", point, released_before,
+                       releases));
+      if (status[8] && !status_before[8])
+        fail($sformatf("%s: IRQ_STATUS %08h, bit 8 set while time rises on every lane", point, status));
+      if (flushed > 2)
+        fail($sformatf("%s: %0d flushes, expected at most two", point, flushed));
+      if (flushed < 1 && (cancelled_arrival >= 0 || renewed_arrival < closed_at))
+        fail($sformatf("%s: lane 1's timestamp left ahead of its commit packet without a flush", point));
+      flushed_before = flushes;
+      released_before = releases;
+      status_before = status;
+    end
+
+    capture.optional_lane = -1;
+    wait_for_end();
+    check_counters("cancel sweep");
+    check_status(status, releases);
+  endtask
+
+  // The release sweep follows the cancel sweep, with the merge counters and
+  // IRQ_STATUS cleared again. In each point lane 1 steps back in time behind
+  // a branch that waits for lane 0's timestamp, which waits in turn for lane
+  // 1's older one, so only a release ends the stall. Lane 2 stays quiet, or
+  // sends a speculative timestamp with a cancel behind it in every slot, at
+  // a time newer than every waiting record or older than lane 1's branch.
+  // Its sweep.hex gives the number of points and for each the shape, the
+  // first beat, the beat of lane 1's commit, the last beat of lane 2's
+  // stream, and the records of each lane before the point.
+  localparam int RELEASE_FIELDS = 8;
+  localparam int RELEASE_POINTS_MAX = 8;
+  localparam int RELEASE_QUIET = 0;
+  localparam int RELEASE_NEWER = 1;
+  localparam int RELEASE_OLDER = 2;
+
+  // cycles by which a release beside lane 2's stream may trail the quiet one
+  localparam int RELEASE_MARGIN = 4;
+
+  // stalled cycles from one repeated flush to the next
+  localparam int REFLUSH_CYCLES = RELEASE_CYCLES - FLUSH_CYCLES + 1;
+
+  function automatic bit records_reached(input int wanted [4]);
+    for (int k = 0; k < 4; k++)
+      if (capture.next_record[k] < wanted[k])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic run_release_sweep();
+    logic [31:0] points [RELEASE_FIELDS * RELEASE_POINTS_MAX + 1];
+    logic [31:0] sweep_counts [7];
+    string dir;
+    int lane_counts [4];
+    int count;
+    int quiet_delay;
+    int earlier [4];
+    logic [31:0] status;
+    logic [31:0] releases;
+
+    dir = {case_dir, "/releases"};
+    read_counts(dir, sweep_counts);
+    $readmemh({dir, "/sweep.hex"}, points);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = sweep_counts[1 + k];
+    extra_cycles += cycle - run_start_cycle;
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    trace.load(dir, sweep_counts[0]);
+    capture.load(dir, sweep_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.stop_at = 0;
+    trace.start(1'b0);
+    count = points[0];
+    if (count > RELEASE_POINTS_MAX) begin
+      fail($sformatf("%0d release sweep points in sweep.hex, the bench holds %0d", count, RELEASE_POINTS_MAX));
+      count = RELEASE_POINTS_MAX;
+    end
+    capture.pressure = 0;
+    quiet_delay = -1;
+
+    // every record ahead of the first point out
+    if (count > 0) begin
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[5 + k];
+      trace.stop_at = points[2];
+      wait_accepted(points[2]);
+      while (!records_reached(earlier))
+        @(posedge core_late);
+      wait_core(SETTLE_CYCLES);
+    end
+
+    for (int p = 0; p < count; p++) begin
+      int base;
+      int shape;
+      int first;
+      int stepped;
+      int ended;
+      int middle;
+      int later [4];
+      int first_at;
+      int stepped_at;
+      int ended_at;
+      int arrival;
+      int delay;
+      int flushed;
+      int low;
+      int high;
+      logic [31:0] releases_before;
+      logic [31:0] flushes_before;
+      logic [31:0] releases_middle;
+      logic [31:0] status_middle;
+      logic [31:0] flushes;
+      string point;
+      base = 1 + RELEASE_FIELDS * p;
+      shape = points[base];
+      first = points[base + 1];
+      stepped = points[base + 2];
+      ended = points[base + 3];
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[base + 4 + k];
+      middle = (stepped + ended) / 2;
+      case (shape)
+        RELEASE_QUIET: point = "release sweep, lane 2 quiet";
+        RELEASE_NEWER: point = "release sweep, lane 2 newer";
+        default: point = "release sweep, lane 2 older";
+      endcase
+
+      ahb.write(ADDR_IRQ_STATUS, 32'h0000_0300);
+      ahb.read(ADDR_RELEASES, releases_before);
+      ahb.read(ADDR_FLUSHES, flushes_before);
+      trace.stop_at = (p + 1 < count) ? int'(points[base + RELEASE_FIELDS + 1]) : trace.MAX_BEATS;
+
+      // cycles at which the beats are taken and the first deadlocked record arrives
+      first_at = -1;
+      stepped_at = -1;
+      ended_at = -1;
+      arrival = -1;
+      releases_middle = '0;
+      status_middle = '0;
+      fork
+        while (arrival < 0 || ended_at < 0) begin
+          @(negedge core_late);
+          if (first_at < 0 && trace.accepted > first)
+            first_at = cycle;
+          if (stepped_at < 0 && trace.accepted > stepped)
+            stepped_at = cycle;
+          if (ended_at < 0 && trace.accepted > ended)
+            ended_at = cycle;
+          if (arrival < 0 && (capture.next_record[0] > earlier[0] || capture.next_record[1] > earlier[1]))
+            arrival = cycle;
+        end
+        begin
+          wait_accepted(middle + 1);
+          ahb.read(ADDR_RELEASES, releases_middle);
+          ahb.read(ADDR_IRQ_STATUS, status_middle);
+        end
+      join
+
+      // every record of the point out
+      for (int k = 0; k < 4; k++)
+        later[k] = (p + 1 < count) ? int'(points[base + RELEASE_FIELDS + 4 + k]) : capture.expected_count[k];
+      while (!records_reached(later))
+        @(posedge core_late);
+      wait_core(SETTLE_CYCLES);
+      ahb.read(ADDR_RELEASES, releases);
+      ahb.read(ADDR_FLUSHES, flushes);
+      ahb.read(ADDR_IRQ_STATUS, status);
+      delay = arrival - stepped_at;
+      flushed = int'(flushes - flushes_before);
+      if (shape == RELEASE_QUIET)
+        $display("%s: released %0d cycles after lane 1's commit beat, RELEASES %0d, flushes %0d", point, delay,
+                 releases - releases_before, flushed);
+      else
+        $display("%s: released %0d cycles after lane 1's commit beat and %0d after lane 2's last beat, RELEASES %0d, flushes %0d",
+                 point, delay, arrival - ended_at, releases - releases_before, flushed);
+
+      if (stepped_at - first_at != stepped - first || ended_at - first_at != ended - first)
+        fail($sformatf("%s: beats %0d and %0d taken %0d and %0d cycles after the first, not back to back", point,
+                       stepped - first, ended - first, stepped_at - first_at, ended_at - first_at));
+      if (releases - releases_before != 1)
+        fail($sformatf("%s: RELEASES rose by %0d, expected one release for the deadlock", point,
+                       releases - releases_before));
+      if (!status[8])
+        fail($sformatf("%s: IRQ_STATUS %08h, bit 8 not set by the release", point, status));
+
+      // The stall begins once lane 1's branch is in the merge, surely
+      // ORDER_MARGIN beats after its commit, and the release follows at
+      // RELEASE_CYCLES stalled cycles, OUTPUT_DEPTH cycles at most from the pins.
+      if (delay < RELEASE_CYCLES)
+        fail($sformatf("%s: lane 0 or 1 sent a record %0d cycles after lane 1's commit beat, before a release",
+                       point, delay));
+      if (shape != RELEASE_OLDER && delay > capture.ORDER_MARGIN + RELEASE_CYCLES + capture.OUTPUT_DEPTH)
+        fail($sformatf("%s: released %0d cycles after lane 1's commit beat, expected at most %0d", point, delay,
+                       capture.ORDER_MARGIN + RELEASE_CYCLES + capture.OUTPUT_DEPTH));
+
+      case (shape)
+        RELEASE_QUIET: begin
+          quiet_delay = delay;
+          if (flushed != 0 || status[9])
+            fail($sformatf("%s: %0d flushes and IRQ_STATUS %08h with no rec_hold high at a count of 16", point,
+                           flushed, status));
+        end
+
+        // Lane 2 holds back no head, so it takes the first flush and nothing else.
+        RELEASE_NEWER: begin
+          if (quiet_delay >= 0 && delay > quiet_delay + RELEASE_MARGIN)
+            fail($sformatf("%s: released %0d cycles after lane 1's commit beat, %0d with lane 2 quiet", point,
+                           delay, quiet_delay));
+          if (releases_middle == releases_before)
+            fail($sformatf("%s: no release by beat %0d, halfway through lane 2's stream", point, middle));
+          if (arrival > ended_at)
+            fail($sformatf("%s: released only %0d cycles after lane 2's stream ended", point, arrival - ended_at));
+          if (flushed != 1 || !status[9])
+            fail($sformatf("%s: %0d flushes and IRQ_STATUS %08h, expected lane 2's flush at a count of 16 alone",
+                           point, flushed, status));
+        end
+
+        // Lane 2 holds back lane 1's branch, so the stall never settles while
+        // its stream lasts and it is flushed again every REFLUSH_CYCLES. Once
+        // its rec_hold falls, within ORDER_MARGIN beats of its last beat, the
+        // count already stands at FLUSH_CYCLES or more.
+        default: begin
+          low = (ended_at - stepped_at - capture.ORDER_MARGIN - RELEASE_CYCLES) / REFLUSH_CYCLES + 1;
+          high = (ended_at - stepped_at + capture.ORDER_MARGIN - RELEASE_CYCLES) / REFLUSH_CYCLES + 2;
+          if (releases_middle != releases_before || status_middle[8])
+            fail($sformatf("%s: RELEASES rose by %0d, IRQ_STATUS %08h, halfway through lane 2's stream", point,
+                           releases_middle - releases_before, status_middle));
+          if (arrival <= ended_at)
+            fail($sformatf("%s: lane 0 or 1 sent a record %0d cycles before lane 2's stream ended", point,
+                           ended_at - arrival));
+          else if (arrival - ended_at > capture.ORDER_MARGIN + REFLUSH_CYCLES + capture.OUTPUT_DEPTH)
+            fail($sformatf("%s: released %0d cycles after lane 2's stream ended, expected at most %0d", point,
+                           arrival - ended_at, capture.ORDER_MARGIN + REFLUSH_CYCLES + capture.OUTPUT_DEPTH));
+          if (flushed < low || flushed > high || !status[9])
+            fail($sformatf("%s: %0d flushes and IRQ_STATUS %08h, expected %0d to %0d", point, flushed, status,
+                           low, high));
+        end
+      endcase
+    end
+
+    wait_for_end();
+    check_counters("release sweep");
+    check_status(status, releases);
+  endtask
+
+  // The refresh sweep follows the release sweep, with the merge counters and
+  // IRQ_STATUS cleared again. In each point lane 0's timestamp waits behind
+  // two lanes. The holding lane sends a speculative timestamp with a cancel
+  // behind it in every slot, so its rec_hold stays high and no flush commits
+  // anything. The refreshed lane's timestamp is committed by the first flush
+  // and waits in the merge behind the holding lane, and a newer speculative
+  // one then raises its rec_hold again within the same stall. Its sweep.hex
+  // gives the number of points and for each the refreshed and the holding
+  // lane, the first beat, the beats of lane 0's timestamp, of the new
+  // timestamp, of the holding lane's last slot and of the refreshed lane's
+  // commit, and the records of each lane before the point.
+  localparam int REFRESH_FIELDS = 11;
+  localparam int REFRESH_POINTS_MAX = 64;
+
+  task automatic run_refresh_sweep();
+    logic [31:0] points [REFRESH_FIELDS * REFRESH_POINTS_MAX + 1];
+    logic [31:0] sweep_counts [7];
+    logic [31:0] status;
+    logic [31:0] releases;
+    string dir;
+    int lane_counts [4];
+    int count;
+
+    dir = {case_dir, "/refresh"};
+    read_counts(dir, sweep_counts);
+    $readmemh({dir, "/sweep.hex"}, points);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = sweep_counts[1 + k];
+    extra_cycles += cycle - run_start_cycle;
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    trace.load(dir, sweep_counts[0]);
+    capture.load(dir, sweep_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.stop_at = 0;
+    trace.start(1'b0);
+    count = points[0];
+    if (count > REFRESH_POINTS_MAX) begin
+      fail($sformatf("%0d refresh sweep points in sweep.hex, the bench holds %0d", count, REFRESH_POINTS_MAX));
+      count = REFRESH_POINTS_MAX;
+    end
+    capture.pressure = 0;
+
+    for (int p = 0; p < count; p++) begin
+      int base;
+      int refreshed;
+      int holding;
+      int first;
+      int waiting;
+      int renewed;
+      int ended;
+      int closed;
+      int earlier [4];
+      int first_at;
+      int waiting_at;
+      int renewed_at;
+      int ended_at;
+      int closed_at;
+      int waiting_arrival;
+      int flushed_arrival;
+      int renewed_arrival;
+      int flushed;
+      int low;
+      int high;
+      logic [31:0] releases_before;
+      logic [31:0] flushes_before;
+      logic [31:0] flushes;
+      string point;
+      base = 1 + REFRESH_FIELDS * p;
+      refreshed = points[base];
+      holding = points[base + 1];
+      first = points[base + 2];
+      waiting = points[base + 3];
+      renewed = points[base + 4];
+      ended = points[base + 5];
+      closed = points[base + 6];
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[base + 7 + k];
+      point = $sformatf("refresh sweep, lane %0d renewed at r = %0d", refreshed, renewed - first);
+      if (ended - renewed < 2 * capture.ORDER_MARGIN)
+        fail($sformatf("%s: the holding lane stops %0d beats after the new timestamp, too soon for its flush", point,
+                       ended - renewed));
+
+      // every earlier record out, then the point without gaps
+      trace.stop_at = first;
+      wait_accepted(first);
+      while (!records_reached(earlier))
+        @(posedge core_late);
+      wait_core(SETTLE_CYCLES);
+      ahb.write(ADDR_IRQ_STATUS, 32'h0000_0300);
+      ahb.read(ADDR_RELEASES, releases_before);
+      ahb.read(ADDR_FLUSHES, flushes_before);
+      trace.stop_at = (p + 1 < count) ? int'(points[base + REFRESH_FIELDS + 2]) : trace.MAX_BEATS;
+
+      // cycles at which the beats are taken and the three timestamps arrive
+      first_at = -1;
+      waiting_at = -1;
+      renewed_at = -1;
+      ended_at = -1;
+      closed_at = -1;
+      waiting_arrival = -1;
+      flushed_arrival = -1;
+      renewed_arrival = -1;
+      while (renewed_arrival < 0 || closed_at < 0) begin
+        @(negedge core_late);
+        if (first_at < 0 && trace.accepted > first)
+          first_at = cycle;
+        if (waiting_at < 0 && trace.accepted > waiting)
+          waiting_at = cycle;
+        if (renewed_at < 0 && trace.accepted > renewed)
+          renewed_at = cycle;
+        if (ended_at < 0 && trace.accepted > ended)
+          ended_at = cycle;
+        if (closed_at < 0 && trace.accepted > closed)
+          closed_at = cycle;
+        if (waiting_arrival < 0 && capture.next_record[0] > earlier[0])
+          waiting_arrival = cycle;
+        if (flushed_arrival < 0 && capture.next_record[refreshed] > earlier[refreshed])
+          flushed_arrival = cycle;
+        if (renewed_arrival < 0 && capture.next_record[refreshed] > earlier[refreshed] + 1)
+          renewed_arrival = cycle;
+      end
+      ahb.read(ADDR_RELEASES, releases);
+      ahb.read(ADDR_FLUSHES, flushes);
+      ahb.read(ADDR_IRQ_STATUS, status);
+      flushed = int'(flushes - flushes_before);
+      $display("%s: lane %0d timestamps after %0d and %0d cycles, lane 0 after %0d, lane %0d's last slot after %0d, RELEASES %0d, flushes %0d",
+               point, refreshed, flushed_arrival - first_at, renewed_arrival - first_at, waiting_arrival - first_at,
+               holding, ended_at - first_at, releases - releases_before, flushed);
+
+      if (waiting_at - first_at != waiting - first || renewed_at - first_at != renewed - first ||
+          ended_at - first_at != ended - first || closed_at - first_at != closed - first)
+        fail($sformatf("%s: beats %0d, %0d, %0d and %0d taken %0d, %0d, %0d and %0d cycles after the first, not back to back",
+                       point, waiting - first, renewed - first, ended - first, closed - first, waiting_at - first_at,
+                       renewed_at - first_at, ended_at - first_at, closed_at - first_at));
+
+      // The holding lane's rec_hold stays high until its last slot is in its
+      // window, and a stall with it holding back a head never settles.
+      if (waiting_arrival <= ended_at || flushed_arrival <= ended_at)
+        fail($sformatf("%s: lane 0's or lane %0d's first timestamp arrived %0d cycles before lane %0d's last slot was taken",
+                       point, refreshed, ended_at - (waiting_arrival < flushed_arrival ? waiting_arrival : flushed_arrival),
+                       holding));
+
+      // lane 0's timestamp is the oldest and long in the merge when the holding lane lets go
+      if (flushed_arrival <= waiting_arrival)
+        fail($sformatf("%s: lane %0d's flushed timestamp arrived %0d cycles before lane 0's older one", point,
+                       refreshed, waiting_arrival - flushed_arrival));
+
+      // The new timestamp's rec_hold is registered high ORDER_MARGIN beats
+      // after its beat, while the stall lasts, so its flush follows at once and
+      // what it commits is in the merge within ORDER_MARGIN more, no later than
+      // the holding lane's last slot. Once the flushed timestamp has left, the new
+      // one is the head with nothing holding it back, and it leaves within
+      // RELEASE_CYCLES stalled cycles or is released, OUTPUT_DEPTH cycles at
+      // most from the pins. Without that flush it waits for its commit packet.
+      if (renewed_arrival - flushed_arrival > RELEASE_CYCLES + capture.OUTPUT_DEPTH)
+        fail($sformatf("%s: lane %0d's new timestamp arrived %0d cycles after its flushed one and %0d after its commit beat, expected at most %0d after the flushed one",
+                       point, refreshed, renewed_arrival - flushed_arrival, renewed_arrival - closed_at,
+                       RELEASE_CYCLES + capture.OUTPUT_DEPTH));
+
+      // The stall runs from lane 0's timestamp, surely in the merge
+      // ORDER_MARGIN beats after its beat, to the holding lane's rec_hold
+      // falling, within ORDER_MARGIN beats of its last slot. It takes the
+      // first flush at FLUSH_CYCLES, the holding lane's again every
+      // REFLUSH_CYCLES and the refreshed lane's own, which may share a cycle
+      // with one of them. The range allows one flush more at each end.
+      low = (ended_at - waiting_at - capture.ORDER_MARGIN - RELEASE_CYCLES) / REFLUSH_CYCLES + 1;
+      high = (ended_at - waiting_at + capture.ORDER_MARGIN - FLUSH_CYCLES) / REFLUSH_CYCLES + 3;
+      if (releases != releases_before || status[8])
+        fail($sformatf("%s: RELEASES rose by %0d, IRQ_STATUS %08h, while time rises on every lane", point,
+                       releases - releases_before, status));
+      if (flushed < low || flushed > high || !status[9])
+        fail($sformatf("%s: %0d flushes and IRQ_STATUS %08h, expected %0d to %0d", point, flushed, status, low, high));
+    end
+
+    wait_for_end();
+    check_counters("refresh sweep");
+    check_status(status, releases);
+  endtask
+
   // Timestamp records whose time has bit 48 set leave with the bits 7:4 of
   // IRQ_STATUS enabled, and must set none of them.
   task automatic check_timestamp_flags();
@@ -1950,6 +2521,12 @@ module tdu_tb;
       if (test_name == "restart") begin
         check_merge_clear(test_name);
         run_flush_sweep();
+        check_merge_clear("flush sweep");
+        run_cancel_sweep();
+        check_merge_clear("cancel sweep");
+        run_release_sweep();
+        check_merge_clear("release sweep");
+        run_refresh_sweep();
       end
     end
 

@@ -57,6 +57,14 @@ module tdu_tb_capture (
   logic [3:0] paired_lanes;
   int paired_checks;
 
+  // A record that a flush may commit ahead of the cancel that removes it in
+  // the model. It may arrive once, just ahead of record optional_index of
+  // optional_lane, or not at all.
+  int optional_lane;
+  int optional_index;
+  logic [63:0] optional_record;
+  bit optional_seen;
+
   // output state
   int cycle;
   int failures;
@@ -97,6 +105,10 @@ module tdu_tb_capture (
     lane_enable = '0;
     paired_lanes = '0;
     paired_checks = 0;
+    optional_lane = -1;
+    optional_index = 0;
+    optional_record = '0;
+    optional_seen = 0;
     order_enabled = 0;
     order_checks = 0;
     cycle = 0;
@@ -272,6 +284,8 @@ module tdu_tb_capture (
       end
     end
     extra_records = 0;
+    optional_lane = -1;
+    optional_seen = 0;
     held = 0;
     handshakes = 0;
     order_checks = 0;
@@ -372,20 +386,25 @@ module tdu_tb_capture (
         fail($sformatf("second record of lane %0d in one beat is a timestamp", lane));
 
       index = next_record[lane];
-      if (index >= expected_count[lane]) begin
-        extra_records++;
-        fail($sformatf("lane %0d: unexpected record %016h after the last expected one", lane, record));
-        continue;
+      if (lane == optional_lane && index == optional_index && !optional_seen && record === optional_record) begin
+        optional_seen = 1;
+        wanted = record;
+      end else begin
+        if (index >= expected_count[lane]) begin
+          extra_records++;
+          fail($sformatf("lane %0d: unexpected record %016h after the last expected one", lane, record));
+          continue;
+        end
+        wanted = expected[lane * MAX_RECORDS + index];
+        if (record !== wanted && record !== alternative[lane * MAX_RECORDS + index]) begin
+          if (wanted === alternative[lane * MAX_RECORDS + index])
+            fail($sformatf("lane %0d record %0d: got %016h, expected %016h", lane, index, record, wanted));
+          else
+            fail($sformatf("lane %0d record %0d: got %016h, expected %016h or %016h",
+                           lane, index, record, wanted, alternative[lane * MAX_RECORDS + index]));
+        end
+        next_record[lane]++;
       end
-      wanted = expected[lane * MAX_RECORDS + index];
-      if (record !== wanted && record !== alternative[lane * MAX_RECORDS + index]) begin
-        if (wanted === alternative[lane * MAX_RECORDS + index])
-          fail($sformatf("lane %0d record %0d: got %016h, expected %016h", lane, index, record, wanted));
-        else
-          fail($sformatf("lane %0d record %0d: got %016h, expected %016h or %016h",
-                         lane, index, record, wanted, alternative[lane * MAX_RECORDS + index]));
-      end
-      next_record[lane]++;
       records_seen[lane]++;
       if (record[63:60] == KIND_ERROR)
         error_seen[lane] = 1;
