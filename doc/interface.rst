@@ -191,6 +191,10 @@ merge flush and records, a commit or a cancel   the flush commits the records wr
 taken by the lane's window in the same cycle    before its cycle. The entries taken in
                                                 that cycle act after it, so a cancel
                                                 among them removes only later records
+cancel of a lane's held timestamp while the     no release. At a stall count of 32 the
+merge's flush to that lane is on its way, and   lane, whose FIFO is empty and whose
+a new speculative timestamp in that lane        ``rec_hold`` is high, is flushed again,
+before its ``rec_hold`` falls                   and the new timestamp leaves in order
 CTRL write and a beat in flight                 each beat is steered entirely by the old or
                                                 entirely by the new CTRL; beats already
                                                 accepted keep their lane

@@ -448,23 +448,45 @@ which no lane qualifies no flush is sent, and the count rises as usual, so a
 count of 16 with no ``rec_hold`` high sends nothing and counts in neither
 FLUSHES nor IRQ_STATUS bit 9.
 
-When the count stands at ``RELEASE_CYCLES`` = 32, the head record of the
-lowest-numbered non-empty FIFO leaves regardless of order, once that head has
-been loaded. The release ends the deadlock that a backward step of trace
-time can cause, for example when the traced chip restarts and its time
-begins again from zero. After such a step the order of the records around it
-is not defined. A release always takes the head of the lowest-numbered
-non-empty FIFO. When that lane's records are held back by another lane's
+A lane can still hold a timestamp back after its flush, when a cancel has
+removed the timestamp that the flush was sent for and the lane has written a
+new speculative one before its ``rec_hold`` fell. A release is therefore made
+only in a settled stall. A stall is settled in a cycle in which the head of
+every non-empty FIFO has been loaded in that cycle and in the one before,
+and in which no lane with an empty FIFO held back a head in the cycle
+before. A lane holds back a head that is not a timestamp record when it
+holds a timestamp older than the head's lane time, and a timestamp record at
+the head when it holds one older than its time, or equal to it from a
+lower-numbered lane (see Merge order). That cycle's comparison decides it,
+with the merge's copy of ``rec_hold`` of that cycle, which the merge
+registers one cycle after its pin. A FIFO is empty when it holds no record,
+and a record in the merge's input register is not yet in the FIFO.
+
+In a stalled cycle in which the count stands at ``RELEASE_CYCLES`` = 32, every
+lane whose FIFO is empty, which held back a head in the cycle before, and
+whose copy of ``rec_hold`` is high in the present cycle, is flushed again,
+whether or not it had a flush earlier in the stall. The count returns to 16
+as after any flush. Such a flush is repeated every 17 stalled cycles for as
+long as the lane keeps ``rec_hold`` high without sending a record, which
+needs a new speculative timestamp in its trace before every flush arrives,
+and no release is made in that time. A lane that holds back no head neither
+stops the release nor gets this flush.
+
+When the count stands at 32 in a settled stall, the head record of the
+lowest-numbered non-empty FIFO leaves regardless of order. The release ends
+the deadlock that a backward step of trace time can cause, for example when
+the traced chip restarts and its time begins again from zero. After such a
+step the order of the records around it is not defined. A release always
+takes the head of the lowest-numbered non-empty FIFO. When that lane's records are held back by another lane's
 queued step while its own time is still below that of the other lane's
 records ahead of the step, each release frees one of its records, and the
 merge drains at about one record every 33 cycles until its time passes
 theirs. While time rises on every lane, the oldest timestamp in a
-FIFO is also its lowest, and every lane that holds one back is flushed, so
-the rule orders all records and no release is made. One case escapes this:
-when a cancel removes a lane's held timestamp while its flush is on the way,
-and the lane writes a new speculative timestamp before its ``rec_hold``
-has fallen, the lane is not flushed again in that stall, and the release can
-follow.
+FIFO is also its lowest, so in a stall the lane that holds the oldest
+timestamp has an empty FIFO and holds back a head, and the stall never
+settles. That lane is
+flushed until its timestamp reaches its FIFO, so the rule orders all records
+and no release is made.
 
 Every cycle in which a flush is sent counts once in FLUSHES and sets
 IRQ_STATUS bit 9, however many lanes the flush reaches. Every release counts

@@ -40,6 +40,8 @@ module tdu_merge_order
   logic [NUM_LANES-1:0]                lane_clear_q;
   logic [NUM_LANES-1:0]                stamp_clear_q;
   logic [NUM_LANES-1:0]                tie_clear_q;
+  logic [NUM_LANES-1:0]                holding;
+  logic [NUM_LANES-1:0]                holding_q;
 
   // a stamp in the input register counts as held, as it is in the queue next cycle
   assign bounded = stamp_held | stamp_arriving | hold;
@@ -108,15 +110,34 @@ module tdu_merge_order
     end
   end
 
+  // lanes that keep another lane's head back
+  always_comb begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      holding[i] = 1'b0;
+      for (int j = 0; j < NUM_LANES; j++) begin
+        if (i != j) begin
+          if (head_stamp[j][0]) begin
+            holding[i] |= head_valid[j][0] & (bound_below[i][j] | ((i < j) & bound_equal[i][j]));
+          end else begin
+            holding[i] |= head_valid[j][0] & bound_behind[i][j];
+          end
+        end
+      end
+      holding[i] &= bounded[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_clear_q <= '0;
       stamp_clear_q <= '0;
       tie_clear_q <= '0;
+      holding_q <= '0;
     end else begin
       lane_clear_q <= lane_clear;
       stamp_clear_q <= stamp_clear;
       tie_clear_q <= tie_clear;
+      holding_q <= holding;
     end
   end
 
@@ -173,7 +194,12 @@ module tdu_merge_order
   logic                 release_now;
   logic                 stalled;
   logic [NUM_LANES-1:0] flushed;
+  logic [NUM_LANES-1:0] waiting_on;
+  logic [NUM_LANES-1:0] flush_again;
   logic [NUM_LANES-1:0] flush_now;
+  logic                 heads_loaded;
+  logic                 heads_loaded_q;
+  logic                 settled;
 
   always_comb begin
     for (int j = 0; j < NUM_LANES; j++) begin
@@ -181,8 +207,21 @@ module tdu_merge_order
     end
   end
 
+  // A lane's flush mark can outlive the timestamp that it was set for, when a
+  // cancel removes that timestamp before the flush arrives and a new one is
+  // written before rec_hold falls. An empty lane that keeps a head back
+  // therefore stops the release, and is flushed again while its rec_hold is
+  // high. A FIFO that has just taken a record has no head for two cycles, and
+  // holding_q lags a cycle, so the release also waits until every head has
+  // been loaded for a cycle.
+  assign waiting_on = holding_q & ~nonempty;
+  assign flush_again = (stall_count == 6'(RELEASE_CYCLES)) ? waiting_on & hold : '0;
+  assign heads_loaded = (nonempty & ~head_ready) == '0;
+  assign settled = (waiting_on == '0) & heads_loaded & heads_loaded_q;
+
   assign release_pick = nonempty & (~nonempty + 1'b1);
-  assign release_now = (stall_count == 6'(RELEASE_CYCLES)) & (want == '0) & beat_ready & ((release_pick & head_ready) != '0);
+  assign release_now = (stall_count == 6'(RELEASE_CYCLES)) & settled & (want == '0) & beat_ready
+                       & ((release_pick & head_ready) != '0);
 
   always_comb begin
     for (int j = 0; j < NUM_LANES; j++) begin
@@ -221,11 +260,12 @@ module tdu_merge_order
   // A hold can rise after the stall's first flush, and the lane then keeps
   // the others back as the first ones did. It gets a flush of its own, and
   // the release waits again as long as after the first flush.
-  assign flush_now = (stalled & (stall_count >= 6'(FLUSH_CYCLES - 1))) ? hold & ~flushed : '0;
+  assign flush_now = (stalled & (stall_count >= 6'(FLUSH_CYCLES - 1))) ? (hold & ~flushed) | flush_again : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_count <= '0;
+      heads_loaded_q <= 1'b0;
       first_lane <= '0;
       flush <= '0;
       flushed <= '0;
@@ -239,6 +279,7 @@ module tdu_merge_order
       end else if (stalled & (stall_count != 6'(RELEASE_CYCLES))) begin
         stall_count <= stall_count + 6'd1;
       end
+      heads_loaded_q <= heads_loaded;
       first_lane <= first_lane + 2'd1;
       flush <= flush_now;
       flushed <= beat_valid ? '0 : (flushed | flush_now) & hold;
