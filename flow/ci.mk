@@ -3,7 +3,7 @@ CI_OUT = build/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-top-early
 
-CI_STEPS = ci-model window-test ci-bench ci-lane equiv-lane early-merge ci-top-early
+CI_STEPS = ci-model window-test merge-order-test ci-bench ci-lane equiv-lane early-merge ci-top-early
 
 # every step runs, and the last line counts them
 ci:
