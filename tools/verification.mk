@@ -2,7 +2,7 @@
 VERIFY_THREADS = 4
 
 .SECONDEXPANSION:
-.PHONY: equiv-lane equiv-merge reset-x-top recheck-reset-x window-test
+.PHONY: equiv-lane equiv-merge reset-x-top recheck-reset-x window-test merge-order-test
 
 # a level's netlist from any of its databases, without the cells that have only supply pins
 build/%.netlist.v: build/%.odb scripts/write_netlist.tcl
@@ -131,3 +131,20 @@ window-test: $(WINDOW_FILES)
 	if [ $$status -eq 0 ] && grep -q "^PASS spec_window_tb" $(window_dir)/run.log; \
 	then echo "PASS window-test: every record left the window in order with its flag, seed $(WINDOW_SEED)"; \
 	else echo "FAIL window-test: exit $$status, see $(window_dir)/run.log"; exit 1; fi
+
+# the merge alone with model lanes, directed stall cases and random traffic with rising time
+MERGE_ORDER_SEED ?= 1
+merge_order_dir = build/tdu_merge/merge_order_test
+MERGE_ORDER_FILES = $(KIT_MODELS) tb/models/fakeregfile_128x64.sv rtl/tdu_pkg.sv rtl/tdu_clock_gate.sv \
+	rtl/tdu_regfile_128x64.sv rtl/tdu_merge_fifo.sv rtl/tdu_merge_order.sv rtl/tdu_merge_output.sv \
+	rtl/tdu_merge_regs.sv rtl/tdu_merge.sv tests/merge_order_tb.sv
+
+merge-order-test: $(MERGE_ORDER_FILES)
+	mkdir -p $(merge_order_dir)
+	printf '%s\n' $(MERGE_ORDER_FILES) > $(merge_order_dir)/files.f
+	poppy sim -f $(merge_order_dir)/files.f --top merge_order_tb $(SIM_ARGS) +seed=$(MERGE_ORDER_SEED) \
+	  > $(merge_order_dir)/run.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^PASS\|ERROR" $(merge_order_dir)/run.log | head -40; \
+	if [ $$status -eq 0 ] && grep -q "^PASS merge_order_tb" $(merge_order_dir)/run.log; \
+	then echo "PASS merge-order-test: stall, flush and release cases and random traffic, seed $(MERGE_ORDER_SEED)"; \
+	else echo "FAIL merge-order-test: exit $$status, see $(merge_order_dir)/run.log"; exit 1; fi
