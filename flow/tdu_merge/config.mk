@@ -19,6 +19,7 @@ export SCAN_CHAINS = core_clk {0 1}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/merge_pins.tcl
 export IO_PLACER_H = M6
 # the cells fill about 40% of the core beside the macros; at 0.62 they were packed in its middle
-# and the global route overflowed there
-export PLACE_DENSITY = 0.50
+# and the global route overflowed there, and at 0.50 the clock gates and tree buffers of lane 2's
+# timestamp queue crowded one spot at its middle, 4 gcell edges over
+export PLACE_DENSITY = 0.46
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
