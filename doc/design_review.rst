@@ -225,3 +225,61 @@ V6    low       The stall count's definition named an output  The specification 
                 register without saying which, and the        the merge's output stage (Stalls).            register's empty flag); not simulated.
                 merge's output stage holds two beats.
 ====  ========  ============================================  ============================================  ============================================
+
+Review of the release rule
+--------------------------
+
+The change of release 1.4 to the merge's release rule (Stalls) was reviewed
+twice against the requirements and the specification by reviewers with no
+part in it, once on a first version of the change and once on the version
+that followed from the first review's findings. The reviewers worked the
+cases through the documents and the RTL and ran simulations of the merge
+alone with model lanes and of the top, which are not part of the project.
+The second review also ran 270 random runs of 30,000 cycles of the merge
+with model lanes that cancel a held timestamp as its flush arrives, 30 of
+them with the fix of row W5, and found no release while time rises. Rows W1 and W2 are faults of the first version,
+and W5 of the second.
+
+====  ========  ============================================  ============================================  ============================================
+id    severity  failing case                                  fix                                           covered by
+====  ========  ============================================  ============================================  ============================================
+W1    high      With the first version of the change, which   A release needs a settled stall, in which     Bench run restart, cancels section, commit
+                flushed again every lane with an empty FIFO   every non-empty FIFO has had its head loaded  gaps of 1 to 20 slots: no release. The
+                and rec_hold high at a count of 32, a lane    for a cycle (Stalls).                         section failed for gaps 8 and 9 on the first
+                whose commit of its new timestamp came 8 or                                                 version and for gaps 8 to 20 on the RTL
+                9 slots after it sent that timestamp into                                                   before the change. The merge's unit test,
+                its FIFO at a count of 31 or 32. The FIFO                                                   case 4, runs random traffic with rising time
+                had no head for two cycles and the                                                          and such cancels.
+                comparisons were a cycle old, so the release
+                went while time rose.
+W2    medium    The first version flushed every empty lane    Only a lane that holds back a head stops the  Bench run restart, releases section, point
+                with rec_hold high, so after a backward step  release and is flushed again (Stalls).        with lane 2's time newer than every waiting
+                a lane that holds back no head, and that                                                    record: the release comes as without lane
+                keeps rec_hold high with a timestamp and a                                                  2's trace, after one flush. The point failed
+                cancel in every slot, postponed the release                                                 on the first version.
+                for as long as its trace lasted.
+W3    low       A lane that does hold back a head after a     None in the RTL, as the lane may still send   Bench run restart, releases section, point
+                backward step, with a timestamp and a cancel  an older timestamp. The specification states  with lane 2's time older than a waiting
+                in every slot, keeps rec_hold high with an    the wait and the flush every 17 stalled       record: no release during lane 2's trace,
+                empty FIFO, and the release waits until its   cycles (Stalls).                              one within 57 cycles after it, 20 to 24
+                trace stops. The RTL before the change did                                                  flushes (22 measured).
+                the same with such a slot every 16 slots.
+W4    low       A lane whose committed timestamp is in the    None. The specification defines the empty     The merge's unit test (merge-order-test),
+                merge's input register at a count of 32, and  FIFO and the copy of rec_hold that the rule   case 3: a timestamp in the input register at
+                which holds back a head, still counts as      uses (Stalls).                                a count of 32 takes the flush and no release
+                empty with rec_hold high, and gets one more                                                 is made.
+                flush, which also commits any later
+                speculative record of that lane.
+W5    low       After a backward step, the release was made   The stall is settled only when every head     The merge's unit test (merge-order-test),
+                in the cycle in which a head was first        has been loaded in the present and the        case 1, which sweeps the cycle of a
+                loaded, while an empty lane with rec_hold     previous cycle (Stalls).                      timestamp that the holding lane holds back
+                high held that head back, because the vector                                                across the count of 32, and which fails on
+                of holding lanes is a cycle old.                                                            RTL that makes the release in the cycle in
+                                                                                                            which that head is first loaded.
+W6    low       The Stalls text did not say which copy of     The specification names the merge's           Reading of the RTL; the review's simulation
+                rec_hold decides whether a lane holds back a  registered copy of the previous cycle for     of the merge alone agrees with the text.
+                head, and could be read as testing a          holding back and of the present cycle for
+                timestamp head against its lane time as well  the flush, and gives the two tests apart
+                as its own time.                              (Stalls).
+====  ========  ============================================  ============================================  ============================================
+

@@ -459,8 +459,10 @@ holds a timestamp older than the head's lane time, and a timestamp record at
 the head when it holds one older than its time, or equal to it from a
 lower-numbered lane (see Merge order). That cycle's comparison decides it,
 with the merge's copy of ``rec_hold`` of that cycle, which the merge
-registers one cycle after its pin. A FIFO is empty when it holds no record,
-and a record in the merge's input register is not yet in the FIFO.
+registers one cycle after its pin. A FIFO is empty when it holds no record.
+A record on ``rec_valid`` in one cycle is in the merge's input register in
+the next, where it is not yet in the FIFO, and in the FIFO from the cycle
+after.
 
 In a stalled cycle in which the count stands at ``RELEASE_CYCLES`` = 32, every
 lane whose FIFO is empty, which held back a head in the cycle before, and
