@@ -1605,6 +1605,53 @@ def case_refresh(protocol):
     return dict(streams=streams, sweep=points)
 
 
+ROLE_TIME = 0x70_0000
+ROLE_STEP = 0x1000
+ROLE_PAIRS = [(holding, waiting) for holding in range(4) for waiting in range(4) if holding != waiting]
+ROLE_WAITING_BEATS = 2
+ROLE_COMMIT_BEATS = 160
+
+
+def case_roles(protocol):
+    # The sweep follows the refresh sweep in its run, so every lane starts
+    # with a context packet. In each point the holding lane's speculative
+    # timestamp keeps the waiting lane's newer committed one back until the
+    # first flush of the stall commits it. Every ordered pair of lanes takes
+    # both roles once, and the other two lanes stay quiet. Time rises on
+    # every lane, so no record may be released out of order, and the holding
+    # lane's commit packet comes long after its flush should have.
+    streams = []
+    for lane in range(4):
+        stream = Stream(protocol, seed=19000 + lane)
+        stream.sync(bytes(lane))
+        stream.context(0)
+        stream.commit()
+        streams.append(stream)
+    points = [len(ROLE_PAIRS)]
+    for number, (holding_lane, waiting_lane) in enumerate(ROLE_PAIRS):
+        holding, waiting = streams[holding_lane], streams[waiting_lane]
+        time = ROLE_TIME + ROLE_STEP * number
+        align_lanes(streams, 1)
+        for lane, stream in enumerate(streams):
+            stream.timestamp(time + 0x10 * (lane + 1), 7)
+            stream.commit()
+        start = align_lanes(streams, 8)
+        before = [len(stream.decoder.committed) for stream in streams]
+
+        holding.timestamp(time + 0x100, 7)
+        stamped = start + ROLE_WAITING_BEATS
+        pad_to(waiting, stamped)
+        waiting.timestamp(time + 0x200, 7)
+        waiting.commit()
+        closed = start + ROLE_COMMIT_BEATS
+        for stream in streams:
+            pad_to(stream, closed)
+        holding.commit()
+        points += [holding_lane, waiting_lane, start, stamped, closed] + before
+    align_lanes(streams, 8)
+    return dict(streams=streams, sweep=points)
+
+
 def case_timestamps(protocol):
     # The case follows the stall case in its run and sets the context first.
     # Its timestamp records have bit 48 set in their time, alone, between a
@@ -2014,6 +2061,7 @@ CASE_LIST = [
     ("restart/cancels", case_cancels),
     ("restart/releases", case_releases),
     ("restart/refresh", case_refresh),
+    ("restart/roles", case_roles),
 ]
 
 # cases in which lane time steps back, so merge order is not defined around the step

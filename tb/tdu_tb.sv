@@ -1576,6 +1576,160 @@ module tdu_tb;
     check_status(status, releases);
   endtask
 
+  // The role sweep follows the refresh sweep, with the merge counters and
+  // IRQ_STATUS cleared again. In each point the holding lane's speculative
+  // timestamp keeps the waiting lane's newer committed one back, and only
+  // the first flush of the stall can let it out before the holding lane's
+  // commit packet. Its sweep.hex gives the number of points and for each the
+  // holding and the waiting lane, the first beat, the beat of the waiting
+  // lane's timestamp, the beat of the holding lane's commit, and the records
+  // of each lane before the point.
+  localparam int ROLE_FIELDS = 9;
+  localparam int ROLE_POINTS_MAX = 12;
+
+  // Every lane takes its slots through the same three register stages of the
+  // top and a port register of its own, the lanes are copies of one block,
+  // and the stall and flush rules treat every lane alike. The held timestamp
+  // must therefore take exactly as many cycles whichever lanes hold and wait.
+  localparam int ROLE_SPREAD = 0;
+
+  task automatic run_role_sweep();
+    logic [31:0] points [ROLE_FIELDS * ROLE_POINTS_MAX + 1];
+    logic [31:0] sweep_counts [7];
+    logic [31:0] status;
+    logic [31:0] releases;
+    string dir;
+    int lane_counts [4];
+    int count;
+    int delays [ROLE_POINTS_MAX];
+    int shortest;
+    int longest;
+
+    dir = {case_dir, "/roles"};
+    read_counts(dir, sweep_counts);
+    $readmemh({dir, "/sweep.hex"}, points);
+    for (int k = 0; k < 4; k++)
+      lane_counts[k] = sweep_counts[1 + k];
+    extra_cycles += cycle - run_start_cycle;
+    ahb.write(ADDR_IRQ_STATUS, IRQ_MASK);
+    trace.load(dir, sweep_counts[0]);
+    capture.load(dir, sweep_counts[0], lane_counts, ctrl_shadow, ctrl_shadow);
+    trace.stop_at = 0;
+    trace.start(1'b0);
+    count = points[0];
+    if (count > ROLE_POINTS_MAX) begin
+      fail($sformatf("%0d role sweep points in sweep.hex, the bench holds %0d", count, ROLE_POINTS_MAX));
+      count = ROLE_POINTS_MAX;
+    end
+    capture.pressure = 0;
+
+    for (int p = 0; p < count; p++) begin
+      int base;
+      int holding;
+      int waiting;
+      int first;
+      int stamped;
+      int closed;
+      int earlier [4];
+      int first_at;
+      int stamped_at;
+      int closed_at;
+      int held_arrival;
+      int waiting_arrival;
+      int flushed;
+      logic [31:0] flushes_before;
+      logic [31:0] flushes;
+      string point;
+      base = 1 + ROLE_FIELDS * p;
+      holding = points[base];
+      waiting = points[base + 1];
+      first = points[base + 2];
+      stamped = points[base + 3];
+      closed = points[base + 4];
+      for (int k = 0; k < 4; k++)
+        earlier[k] = points[base + 5 + k];
+      point = $sformatf("role sweep, lane %0d holds lane %0d", holding, waiting);
+
+      // every earlier record out, then the point without gaps
+      trace.stop_at = first;
+      wait_accepted(first);
+      while (!records_reached(earlier))
+        @(posedge core_late);
+      wait_core(SETTLE_CYCLES);
+      ahb.write(ADDR_IRQ_STATUS, 32'h0000_0300);
+      ahb.read(ADDR_FLUSHES, flushes_before);
+      trace.stop_at = (p + 1 < count) ? int'(points[base + ROLE_FIELDS + 2]) : trace.MAX_BEATS;
+
+      // cycles at which the beats are taken and the two timestamps arrive
+      first_at = -1;
+      stamped_at = -1;
+      closed_at = -1;
+      held_arrival = -1;
+      waiting_arrival = -1;
+      while (held_arrival < 0 || waiting_arrival < 0 || closed_at < 0) begin
+        @(negedge core_late);
+        if (first_at < 0 && trace.accepted > first)
+          first_at = cycle;
+        if (stamped_at < 0 && trace.accepted > stamped)
+          stamped_at = cycle;
+        if (closed_at < 0 && trace.accepted > closed)
+          closed_at = cycle;
+        if (held_arrival < 0 && capture.next_record[holding] > earlier[holding])
+          held_arrival = cycle;
+        if (waiting_arrival < 0 && capture.next_record[waiting] > earlier[waiting])
+          waiting_arrival = cycle;
+      end
+      ahb.read(ADDR_RELEASES, releases);
+      ahb.read(ADDR_FLUSHES, flushes);
+      ahb.read(ADDR_IRQ_STATUS, status);
+      flushed = int'(flushes - flushes_before);
+      delays[p] = held_arrival - stamped_at;
+      $display("%s: held timestamp %0d cycles after the waiting lane's beat, waiting one after %0d, RELEASES %0d, flushes %0d",
+               point, delays[p], waiting_arrival - stamped_at, releases, flushed);
+
+      if (stamped_at - first_at != stamped - first || closed_at - first_at != closed - first)
+        fail($sformatf("%s: beats %0d and %0d taken %0d and %0d cycles after the first, not back to back", point,
+                       stamped - first, closed - first, stamped_at - first_at, closed_at - first_at));
+      if (held_arrival > closed_at)
+        fail($sformatf("%s: lane %0d's timestamp arrived after its commit packet, not by a flush", point, holding));
+      if (delays[p] < FLUSH_CYCLES)
+        fail($sformatf("%s: lane %0d's timestamp arrived %0d cycles after lane %0d's beat, before a flush", point,
+                       holding, delays[p], waiting));
+      if (waiting_arrival < held_arrival)
+        fail($sformatf("%s: lane %0d's timestamp arrived %0d cycles before lane %0d's older one", point, waiting,
+                       held_arrival - waiting_arrival, holding));
+
+      // time rises on every lane, so no release, and the stall takes its first flush alone
+      if (releases != 0 || status[8])
+        fail($sformatf("%s: RELEASES %0d, IRQ_STATUS %08h, while time rises on every lane", point, releases, status));
+      if (flushed != 1 || !status[9])
+        fail($sformatf("%s: %0d flushes and IRQ_STATUS %08h, expected one flush at a count of %0d", point, flushed,
+                       status, FLUSH_CYCLES));
+    end
+
+    // the same delay for every pair of lanes
+    if (count > 0) begin
+      shortest = delays[0];
+      longest = delays[0];
+      for (int p = 1; p < count; p++) begin
+        if (delays[p] < shortest)
+          shortest = delays[p];
+        if (delays[p] > longest)
+          longest = delays[p];
+      end
+      $display("role sweep: held timestamp %0d to %0d cycles after the waiting lane's beat over %0d pairs", shortest,
+               longest, count);
+      for (int p = 0; p < count; p++)
+        if (delays[p] - shortest > ROLE_SPREAD)
+          fail($sformatf("role sweep, lane %0d holds lane %0d: held timestamp after %0d cycles, %0d in the fastest pair",
+                         points[1 + ROLE_FIELDS * p], points[2 + ROLE_FIELDS * p], delays[p], shortest));
+    end
+
+    wait_for_end();
+    check_counters("role sweep");
+    check_status(status, releases);
+  endtask
+
   // Timestamp records whose time has bit 48 set leave with the bits 7:4 of
   // IRQ_STATUS enabled, and must set none of them.
   task automatic check_timestamp_flags();
@@ -2527,6 +2681,8 @@ module tdu_tb;
         run_release_sweep();
         check_merge_clear("release sweep");
         run_refresh_sweep();
+        check_merge_clear("refresh sweep");
+        run_role_sweep();
       end
     end
 
