@@ -5,8 +5,8 @@ The plan of Finfoot-TDU was reviewed against its requirements before design
 work, and again after the first specification. Each row gives a failing case
 that was shown on the plan, its severity, the fix now in the specification,
 and the test or run that covers it, with its result on the design as it
-stands. The results are those of the build of release 1.3, one ``make
-signoff`` at commit 564e457 (``runs/release_1_3.rst``), unless a row names
+stands. The results are those of the build of release 1.4, one ``make
+signoff`` at commit fa6bc97 (``runs/release_1_4.rst``), unless a row names
 another run.
 
 First review
@@ -45,13 +45,13 @@ R7    medium    An exception in every slot starves            A configuration ac
                 configuration writes of the vector table,     cycle, and the 64-bit entry is written in
                 and a lookup between the two word writes      one cycle from a held low word.
                 returns a torn entry.
-R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 46.4 ps of
-                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 30.2 ps at FF over every
-                reaches 107 ps.                                                                             register, insertion 387.2 ps at SS.
+R8    high      The merge's clock tap at the root leaves 370  The merge is fed from the west level-1        Flat timing of the routed top: 46.6 ps of
+                ps unshared on lane-to-merge paths, and skew  buffer, sharing root, trunk and split.        skew at SS and 32.5 ps at FF over every
+                reaches 107 ps.                                                                             register, insertion 387.3 ps at SS.
 R9    medium    Utilization without macros under-sizes the    Utilization counts cells, taps and macros     Utilization script on each routed partition:
-                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.9%, merge 52.5%.
+                partitions against the sign-off figure.       over the core, and the outlines grow.         lane 53.9%, merge 52.2%.
 R10   medium    A merge tap padded with delay cells at SS     Taps are balanced with the tree's own         H-tree tap report on the routed top: spread
-                arrives 32 ps early at FF.                    buffers and matched wire.                     16.6 ps at SS, 12.5 ps at TT and 9.7 ps at
+                arrives 32 ps early at FF.                    buffers and matched wire.                     15.8 ps at SS, 12.3 ps at TT and 9.9 ps at
                                                                                                             FF.
 R11   medium    SRAM clock power is above 2 mW per macro,     Each SRAM wrapper gates the macro clock with  Sign-off drop: lane 0.62%, merge 0.72%, top
                 and feeding a partition over all its straps   its access enable, and each partition's drop  1.65% on VDD and 1.52% on VSS with its bumps
@@ -65,7 +65,7 @@ R12   medium    Four stacked regfiles leave too few M6 pin    Each merge macro c
                                                                                                             around it, and the top's routing and LVS
                                                                                                             pass (``merge_abstract.rst``).
 R13   medium    Hold buffers on the merge's SRAM and record   SRAM clocks on an early branch and matched    Hold-buffer share script: lane 0.30%, merge
-                inputs reach 15% of its cell area.            latencies.                                    0.40%, top 6.78% of cell area, 0.78% over
+                inputs reach 15% of its cell area.            latencies.                                    0.10%, top 6.11% of cell area, 0.68% over
                                                                                                             the whole design, with HB cells for hold
                                                                                                             repair and scan stitched by clock gate at
                                                                                                             the top (``top_hold_buffers.rst``).
@@ -189,7 +189,9 @@ worked the cases through the documents and the RTL and ran small
 simulations of the merge alone, the window alone and the window's rate,
 which are not part of the project. The flush rule with rising time, its
 stated exception, the counts, and the implicit commit at 248 with flushes,
-cancels and credits near the point were found to hold.
+cancels and credits near the point were found to hold. The exception,
+a cancel that meets its lane's flush, no longer exists since release 1.4
+(Review of the release rule, below).
 
 ====  ========  ============================================  ============================================  ============================================
 id    severity  failing case                                  fix                                           covered by

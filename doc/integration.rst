@@ -101,19 +101,20 @@ at 1.
 
 The figures come from flat timing of the routed hierarchy (``make
 top-flat``) and from the tap report (``make top-taps``), both on the layouts
-of the release 1.3 build at commit 564e457. Insertion is the latest rising arrival at a register from
-the ``core_clk`` pin, and skew the spread of arrivals over all 36,943
+of the release 1.4 build at commit fa6bc97. Insertion is the latest rising
+arrival at a register from the ``core_clk`` pin, and skew the spread of
+arrivals over all 36,948
 ``core_clk`` registers of the hierarchy, both with the constraints' derates.
 The taps are the H-tree's ends: the four lane clock pins, the merge's clock
 pin, and the inputs of the buffers that feed the top's register groups and
 its two clock gates.
 
 =============================  ==========  ==========  ==========  ==========
-figure (commit 564e457)        SS          TT          FF          limit
+figure (commit fa6bc97)        SS          TT          FF          limit
 =============================  ==========  ==========  ==========  ==========
-insertion, pin to register     387.2 ps    not timed   228.3 ps    600 ps
-skew across the hierarchy      46.4 ps     not timed   30.2 ps     100 ps
-H-tree tap spread              16.6 ps     12.5 ps     9.7 ps      20 ps
+insertion, pin to register     387.3 ps    not timed   231.6 ps    600 ps
+skew across the hierarchy      46.6 ps     not timed   32.5 ps     100 ps
+H-tree tap spread              15.8 ps     12.3 ps     9.9 ps      20 ps
 =============================  ==========  ==========  ==========  ==========
 
 Resets
@@ -266,7 +267,7 @@ merge port group                                   dir   func max   shift max  m
 
 The budgets were not rebudgeted a second time. Where a partition output
 sees less outside delay at FF than its minimum assumes, the path is left to
-flat hold timing of the whole hierarchy, which passes at commit 564e457 with
+flat hold timing of the whole hierarchy, which passes at commit fa6bc97 with
 the worst hold slack of 10.5 ps at FF. Every partition output is
 sized for a 15 fF load, the top wire across a channel, and every input is
 driven by a ``BUFx4_ASAP7_75t_R`` in the partition constraints.
@@ -286,17 +287,17 @@ The specification's limit of 3% static drop per rail is shared out between
 the levels, because their drops add: 2% for the top and 1% for each
 partition. The sum is taken at each partition's nodes in the top's analysis
 plus that partition's own worst drop (``make top-drop``). All figures rest
-on the power of the testbench's workload at TT, 88.9 mW for the whole block,
+on the power of the testbench's workload at TT, 88.8 mW for the whole block,
 with 2 mW added for each SRAM macro.
 
 ==============================  ==========  ==========  ==========
-static drop (commit 564e457)    VDD         VSS         limit
+static drop (commit fa6bc97)    VDD         VSS         limit
 ==============================  ==========  ==========  ==========
 top alone                       1.65%       1.52%       2%
 lane alone                      0.59%       0.62%       1%
 merge alone                     0.60%       0.72%       1%
 top and lane                    2.17%       1.91%       3%
-top and merge                   2.25%       2.25%       3%
+top and merge                   2.25%       2.24%       3%
 ==============================  ==========  ==========  ==========
 
 Test
@@ -309,14 +310,14 @@ and chains 0 and 1 continue through the merge's two chains. Chain 8 holds the
 ASAP7's scan flip-flop has only an inverted output, so a chain may invert
 its data. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high. The lengths are those that the scan-shift simulation
-traced and shifted through the routed netlists of commit 564e457 (``make scan-shift-top``).
+traced and shifted through the routed netlists of commit fa6bc97 (``make scan-shift-top``).
 
 =======  ==========  =========================================  ==========  ==========
 chain    clock       registers in order                         length      inverts
 =======  ==========  =========================================  ==========  ==========
-0        core_clk    255 of the top, lane 0 chain 0, merge      6,994       no
+0        core_clk    255 of the top, lane 0 chain 0, merge      6,996       no
                      chain 0
-1        core_clk    256 of the top, lane 0 chain 1, merge      6,996       no
+1        core_clk    256 of the top, lane 0 chain 1, merge      6,999       yes
                      chain 1
 2, 4, 6  core_clk    255 of the top, chain 0 of lanes 1 to 3    3,824       no
 3, 5, 7  core_clk    256 of the top, chain 1 of lanes 1 to 3    3,826       no

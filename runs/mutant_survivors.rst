@@ -361,3 +361,25 @@ held timestamp between the flush decision and the flush reaching the lane, follo
 timestamp, reaches that clearing, and that race is one cycle wide. No bench section was written for
 it, and the specification states the case that escapes the flush rule.
 
+
+Release 1.4
+-----------
+
+The build of release 1.4 (commit fa6bc97, ``release_1_4.rst``) draws the merge's mutants on its new
+netlist, and the release runs at commit f0edfe5 add the restart run's roles section.
+
+=============  =====================================  =============================================
+level          all                                    control
+=============  =====================================  =============================================
+lane           29 of 30 (6)                           20 of 20 (108 caught by ``test=config``)
+merge          29 of 30 (14)                          19 of 20 (98)
+top            30 of 30                               20 of 20
+=============  =====================================  =============================================
+
+Merge mutant 14 holds bit 0 of ``hold & ~flushed`` in ``tdu_merge_order``'s ``flush_now`` at 0, so
+lane 0 never takes the flush at count 16 and is flushed only at count 32, by the rule for an empty
+lane that holds a head back. No record leaves out of order, and no check of the bench at the build
+bounded the flush's timing closely enough. The roles section of the release commit compares the
+delay of a held timestamp over all 12 ordered pairs of holding and waiting lanes, and the merge's
+release run caught mutant 14 in ``test=restart``. The release runs, which count the design's own
+bench alone, list lane 6 and 108 and merge 2 and 98, as in release 1.3, and no survivor at the top.

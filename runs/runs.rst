@@ -85,6 +85,12 @@ merge, 1.3 first   sign-off         0 (+53.2)   0          +18.6       none     
 lane, 1.3 build    sign-off         0 (+53.0)   0          +17.7       489 edges      27,866       0      53.9%
 merge, 1.3 build   sign-off         0 (+53.2)   0          +18.6       none           23,370       0      52.5%
 top, 1.3 build     sign-off         +127.9      0          +16.5       --             15,076       0      326.6 x 250.6 um
+merge, 1.4 first   sign-off         0 (+86.3)   0          +16.1       4 edges        --           --     --
+merge, 1.4 pad     global route     --          --         --          2 edges        --           --     --
+merge, 1.4 0.46    GDS              0 (+68.6)   0          +20.3       none           --           0      --
+lane, 1.4 build    sign-off         0 (+53.0)   0          +17.7       489 edges      27,866       0      53.9%
+merge, 1.4 build   sign-off         0 (+84.0)   0          +19.3       none           22,865       0      52.2%
+top, 1.4 build     sign-off         +131.2      0          +12.6       --             14,402       0      326.6 x 250.6 um
 =================  ===============  ==========  =========  ==========  =============  ===========  =====  =====================
 
 The slack in parentheses is the worst setup slack where all paths meet.
@@ -140,4 +146,10 @@ The 1.3 rows come from the sources with the merge's and the lane's mends and ECO
 routing check on three M4 violations that the detailed route had left at a FIFO macro's pin, and
 the build was stopped during the top's sign-off. The route repair stage that followed clears them,
 and the release build is the second one.
+The 1.4 rows come from the sources with the merge's settled-stall release rule
+(``release_1_4.rst``). The first build, at the merge's placement density of 0.50, left 4 gcell
+edges over capacity in the merge's fresh global route; its merge sign-off figures are those that
+its run wrote before the build was stopped. The trial with padding on the clock gates reached the
+global route, and the trial at 0.46 was routed and timed by the flow's report (its hold is at
+FF). The release build, at 0.46, is the third build.
 
