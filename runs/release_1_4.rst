@@ -213,3 +213,6 @@ then wrote the 33 views of the three levels into ``build/handoff/<level>/`` in 1
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit fa6bc97 with ``8 passed, 0
 failed`` in 24 min 2 s, beside the second build; the merge's unit test is its new step.
+
+CI passed again at commit 69ab4d8, which holds the records of this release up to the paragraph above,
+with ``8 passed, 0 failed`` in 23 min 15 s.
